@@ -1,4 +1,11 @@
 # Clock nets above the leaves on the trunk layers
 
 source $::env(GRADE_TCL)
-set_routing_layers -clock [lindex $::clock_trunk_layers 0]-[lindex $::clock_trunk_layers end]
+set trunk_layers [lindex $::clock_trunk_layers 0]-[lindex $::clock_trunk_layers end]
+set_routing_layers -clock $trunk_layers
+
+# The router puts a clock net below its layers wherever they have no room
+# left, and with the platform's derating the straps leave little room on
+# M6 and M7. Signals use those layers lightly (9% and 1% at global route),
+# so they keep their whole capacity.
+set_global_routing_layer_adjustment $trunk_layers 0.0
