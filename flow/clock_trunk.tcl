@@ -229,17 +229,18 @@ proc nearest {spot spots} {
 }
 
 # A trunk buffer that takes the pins off their net. It returns its input
-# pin. insert_buffer numbers its names, so the buffer and its net get the
-# plain name afterwards.
+# pin. insert_buffer numbers its names, so the net gets the plain name
+# afterwards and the buffer the name with _buf, since a Verilog module gives
+# nets and instances one namespace.
 proc drive {pins name spot} {
   set buffer [insert_buffer -load_pins $pins -buffer_cell $::clock_trunk_cell \
     -location $spot -buffer_name $name -net_name $name]
   set inst [sta::sta_to_db_inst $buffer]
-  $inst rename $name
+  $inst rename ${name}_buf
   set output [[$inst findITerm Y] getNet]
   $output rename $name
   $output setSigType CLOCK
-  return [get_pins $name/A]
+  return [get_pins ${name}_buf/A]
 }
 
 set ::clock_macro_boxes [macro_boxes]

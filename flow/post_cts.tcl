@@ -15,7 +15,8 @@ proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# A clock buffer in the database, placed, between two nets
+# A clock buffer in the database, placed, between two nets. Its name is
+# not its output net's, since a Verilog module gives both one namespace.
 proc add_clock_buffer {master name spot input output} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -81,7 +82,7 @@ foreach name $::clock_memory_pins {
   set spot [clear_spot $pin_spot]
   set net [odb::dbNet_create $block clock_memory_$index]
   $net setSigType CLOCK
-  add_clock_buffer [[$block findInst $nearest] getMaster] clock_memory_$index $spot $feed $net
+  add_clock_buffer [[$block findInst $nearest] getMaster] clock_memory_${index}_buf $spot $feed $net
   $iterm connect $net
   puts [format "memory clock %s from clock_memory_%d at (%.1f, %.1f), fed like %s" $name $index {*}$spot $nearest]
   incr index
@@ -113,7 +114,7 @@ foreach inst [$block getInsts] {
   lassign [halve $loads 1] near far
   set net [odb::dbNet_create $block clock_split_$index]
   $net setSigType CLOCK
-  add_clock_buffer [$inst getMaster] clock_split_$index [clear_spot [middle_of $far]] [[$inst findITerm A] getNet] $net
+  add_clock_buffer [$inst getMaster] clock_split_${index}_buf [clear_spot [middle_of $far]] [[$inst findITerm A] getNet] $net
   foreach load $far {
     [lindex $load 2] connect $net
   }

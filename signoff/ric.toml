@@ -4,10 +4,14 @@ design = "design.json"
 # A flat block of 75,000 cells takes the tools about three times their usual time
 patience = 3
 
+# The flow's variant whose layout is judged: "base" is what make builds
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ric/results/asap7/ric/base/1_2_yosys.v"
-odb = "build/ric/results/asap7/ric/base/6_final.odb"
-gds = "build/ric/results/asap7/ric/base/6_final.gds"
+odb = "build/ric/results/asap7/ric/$variant/6_final.odb"
+gds = "build/ric/results/asap7/ric/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
