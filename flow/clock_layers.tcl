@@ -9,3 +9,10 @@ set_routing_layers -clock $trunk_layers
 # M6 and M7. Signals use those layers lightly (9% and 1% at global route),
 # so they keep their whole capacity.
 set_global_routing_layer_adjustment $trunk_layers 0.0
+
+# Repair at global routing aims a quarter below the grade's 80 ps slew limit.
+# Slews on the extracted routing of route-l2 ran up to 21% above their
+# global-routing estimates (605 pins over the limit at SS, worst 97 ps, the
+# long scan enable wires among them), so a repair that stops at the limit
+# leaves misses for sign-off.
+set ::env(SLEW_MARGIN) 25
