@@ -124,11 +124,18 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
-# Everything from a clean checkout to GDS, the sign-off run and our own checks
+# Everything from a clean checkout to GDS, the sign-off run and our own checks.
+# Every step runs even after another has failed, and the target fails if any
+# did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/6_final.gds
-	$(MAKE) handoff check-outline reset-x scan-shift check-trunk
-	$(MAKE) check-slvt check-aging CHECK_DESIGN=$(RESULTS)/6_final.odb
-	signoff run signoff/ric.toml -j 8 --out build/signoff
+	status=0; \
+	for target in handoff check-outline reset-x scan-shift check-trunk; do \
+		$(MAKE) $$target || status=1; \
+	done; \
+	$(MAKE) check-slvt check-aging CHECK_DESIGN=$(RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/ric.toml -j 8 --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # Hand-off views, each corner's timing model in a session of its own
 HANDOFF := build/handoff

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(HANDOFF_CORNER)
+set view_corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF_DIR)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -9,7 +9,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Functional constraints with this corner's derates
-set ::env(SIGNOFF_ROLE) $corner
+set ::env(SIGNOFF_ROLE) $view_corner
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
@@ -19,12 +19,11 @@ set_propagated_clock [all_clocks]
 set_input_transition 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ric_$corner $views/ric_$corner.lib
+write_timing_model -library_name ric_$view_corner $views/ric_$view_corner.lib
 
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ric.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/ric.v
-  write_sdc -no_timestamp $views/ric_func.sdc
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/ric.spef
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/ric.gds
 }
