@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HARNESS = Path(__file__).resolve().parent
 MACRO_MODELS = ROOT / "rtl" / "models"
+CLOCK_GATE_MODEL = HARNESS / "ICGx1_ASAP7_75t_R.sv"
 
 CHAINS = 8
 SHIFT_PERIOD_NS = 10
@@ -167,6 +168,11 @@ def write_models(netlist, work):
     for master in sorted(netlist.masters()):
         own = [HARNESS / ("%s.sv" % master), MACRO_MODELS / ("%s.v" % master)]
         found = [path for path in own if path.exists()]
+        if not found and re.fullmatch(r"ICGx\d+_ASAP7_75t_[A-Z]+", master):
+            # Every clock gate of the kit works as the x1 one does
+            sized = work / ("%s.sv" % master)
+            sized.write_text(CLOCK_GATE_MODEL.read_text().replace(CLOCK_GATE_MODEL.stem, master))
+            found = [sized]
         if master in liberty_models:
             models[master] = liberty_models[master]
         elif found:
