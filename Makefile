@@ -31,7 +31,7 @@ FINISH_INPUTS := flow/finish.mk
 # Routing runs on a fixed count of threads, so that it repeats exactly
 ROUTE_CORES := 12
 
-.PHONY: all ci signoff check-trunk ci-function synth floorplan place detail-place cts grt route final gds handoff check-floorplan check-outline check-slvt check-aging reset-x scan-shift timing early model bench clean FORCE
+.PHONY: all ci signoff check-trunk lockstep ci-function synth floorplan place detail-place cts grt route final gds handoff check-floorplan check-outline check-slvt check-aging reset-x scan-shift timing early model bench clean FORCE
 all: place
 
 # What every landing must pass
@@ -130,7 +130,7 @@ gds: $(RESULTS)/6_final.gds
 SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	for target in handoff check-outline reset-x scan-shift check-trunk; do \
+	for target in handoff check-outline reset-x scan-shift lockstep check-trunk; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	$(MAKE) check-slvt check-aging CHECK_DESIGN=$(RESULTS)/6_final.odb || status=1; \
@@ -172,6 +172,11 @@ check-aging: place
 
 scan-shift: $(RESULTS)/6_final.odb
 	python3 tb/scan/run_scan.py $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt --work build/scan
+
+# The final netlist against the RTL from reset, in one simulation, since the
+# sign-off rtl check compares them from any start state
+lockstep: $(RESULTS)/6_final.odb
+	python3 tb/lockstep/run.py $(RESULTS)/6_final.odb --work build/lockstep
 
 check-trunk: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/trunk_layers.tcl RUN_LOG_NAME_STEM=check_trunk \

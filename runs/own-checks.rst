@@ -40,6 +40,26 @@ kept.
        measured equal, parity 0, 230 s
      - three chains broken (an SI skipping a flop, an SI cut, an SI tied to
        its own output): ``FAIL (chains 3 5 6)``
+   * - RTL against final netlist from reset (``tb/lockstep/run.py``)
+     - route-l2's final netlist (clock buffers renamed): ``LOCKSTEP PASS: 4
+       seeds, 816079 clk_core cycles, 1836164 edges compared equal; 333788
+       beams in 2400 columns, 1414 packets (1078 coded, 332 uncoded, 5
+       restart words), 572 ring frames back``, 394 s
+     - the same netlist with one gate in the cone of
+       ``table_builder.job_commits[0][3]`` changed from AO21x1 to OA21x2:
+       ``LOCKSTEP FAIL: ... seed 1: pkt_data differs at 200177.500 ns``; a
+       missing netlist and a missing yosys also end in ``LOCKSTEP FAIL``
+   * - Trunk layers (``checks/trunk_layers.tcl``)
+     - a copy of a global-routed database of commit 4fe6d55's clock tree with
+       only the clock nets and their cells, detail-routed: ``TRUNK CHECK:
+       clean, 137 clock nets above the leaves (131 of clk_core, 6 of
+       clk_ring) with 4777.5 um on M6-M7 and 9111 pin-access shapes below
+       within 5.0 um of a pin, 594 leaf nets``
+     - the same copy with a 20 um M3 wire added to ``clock_trunk_2_0``:
+       ``FAIL, 1 shapes ... below M6-M7 beyond pin access``; route-l2's
+       routing: ``FAIL ... 31``; a database that does not exist: ``FAIL ...
+       cannot be read``; one with no routing: ``FAIL, clk_core of clk_core
+       has no routing``
 
 The four-state run also failed once on the real RTL before commit 9077cc2::
 

@@ -87,35 +87,45 @@ propagated clocks, read in one session with both corners loaded:
 Detailed routing
 ----------------
 
-Detailed routing started at 17:25 on 12 threads and was still converging
-when the working session ended, so it was stopped and no routed database,
-GDS or sign-off run on a layout exists yet. The trunk-layer check has not
-been run on this design's routing.
+Detailed routing ran on 12 threads for 82 minutes at up to 28 GB. It had
+been recorded as stopped at the end of a working session, but it finished.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pass
+   * - Iteration
      - Violations after it
      - Time (min)
-     - Peak memory (GB)
    * - 0
      - 22,435
-     - 22
      - 25
    * - 1
      - 2,810
-     - 17
-     - 28
+     - 27
    * - 2
      - 1,811
-     - 10
-     - 28
+     - 17
    * - 3
-     - stopped
-     - 
-     - 
+     - 42
+     - 7
+   * - 4
+     - 6
+     - 0.4
+   * - 6 to 64
+     - 1
+     - 4 in all
 
-Open from this run: the sign-off figures, which replace the global-routing
-estimates above, and the hold-buffer count, which is high because the margin
-applies to every scan path.
+The last marker is an M4 spacing at the corner where the two output banks
+meet (``runs/signoff-route-l2.rst``). Signal wire is 479,265 um, none on M1,
+M8 or M9.
+
+The trunk-layer check fails on this routing::
+
+    low  clock_trunk_3_0 (clk_core): wire on M5, 21.404 um, from (46.956, 25.744) to (46.956, 47.148)
+    TRUNK CHECK: FAIL, wires or vias below M6-M7 beyond pin access: 31, on the 137 clock nets above the leaves
+
+Where a supply strap leaves M6 or M7 no room beside a trunk buffer's pin, the
+global router runs the clock net's leg on M4 or M5. The trunk buffers now
+keep 0.6 um from the straps on the trunk layers, the tree's cells step off
+them after the tree, and global routing gives the trunk layers their whole
+capacity for clock nets (commits 4fe6d55 and fcc82e8).
