@@ -63,10 +63,36 @@ edge, so its wire can never clear the lower bank's M4 obstruction. The
 router left it alone for 58 iterations. It needs a gap between stacked
 memories, which is a floorplan change.
 
-The ``rtl`` result is still being read. The ``equiv`` check passed (final
-against synthesized netlist) and so did ``gatesim`` (the bench on both
-netlists), so the difference lies between the RTL and the synthesized
-netlist as that check pairs them.
+The ``rtl`` check pairs registers and proves each next state from any
+matching start state. Synthesis leaves registers that equal the RTL's only
+in states reachable from reset, and the 98 with no partner come from five
+steps of it:
+
+* FSM recoding turns ``table_builder.step`` (9 of 16 codes used) into nine
+  one-hot flops, and ``predict.done`` reads one of them.
+* Memory widening packs ``job_numbers`` and ``job_raws`` (four entries) into
+  two wider words, so the check pairs entry 1 of the RTL with the register
+  that holds entry 2.
+* Equal registers are merged, across the lanes (``read_bank``,
+  ``enter_advance`` and others) and within units (``predict.ending_bank``
+  into ``histogram.in_bank``).
+* Memory address registers are cloned (``_130334_`` to ``_130338_``, copies
+  of ``intake.read_ptr`` and three bank bits).
+* Unloaded low bits of ``p1_scaled`` are removed.
+
+Every register that reads one of these fails in turn (``lane_feed.credits``
+reads none of them directly). No difference reachable from reset turned up.
+The ``equiv`` check (final against synthesized netlist) and ``gatesim`` (the
+bench on both netlists) passed, and our own lockstep run
+(``tb/lockstep/run.py``) compared the RTL and this final netlist on every
+output at every clock edge over 816,079 core cycles from reset without a
+difference.
+
+Listing those registers as moved by synthesis (``[[retimed]]``, so that
+their readers rest on the check's random runs) did not help: 4,763 of 11,045
+registers still differed, with 158 RTL registers left unpaired. The entry
+was taken out again, and the check stays open as a limit of the tool, with
+the lockstep run standing in.
 
 Other figures: 93,128 placed cells, 63.4% utilization, clock latency
 306.2 ps at SS with 27.0 ps skew, 1,005.7 nJ over the 17.8 us workload,
