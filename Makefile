@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/config.mk flow/layer_rc.tcl flow/plan.tc
 PLACE_INPUTS := flow/scan_stitch.tcl flow/flow_checks.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl constraints/ric_flow.sdc
 ROUTE_INPUTS := flow/route.mk flow/clock_layers.tcl
-FINISH_INPUTS := flow/finish.mk
+FINISH_INPUTS := flow/finish.mk flow/eco_slew.tcl
 
 # Routing runs on a fixed count of threads, so that it repeats exactly
 ROUTE_CORES := 12
@@ -108,8 +108,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The slew ECO rewrites the finished database, DEF and netlist in place
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sum
 	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds

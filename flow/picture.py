@@ -1,5 +1,6 @@
-# Layout picture for the README and runs/: cell and macro outlines of a DEF
-# klayout -zz -r flow/picture.py -rd placed=PLACED.def -rd png=OUT.png
+# Layout picture for the README and runs/: cell and macro outlines of a DEF,
+# and optionally the wires of some routing layers on top
+# klayout -zz -r flow/picture.py -rd placed=PLACED.def -rd png=OUT.png [-rd wires="M6 M7"]
 import glob
 import os
 
@@ -17,7 +18,8 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.produce_pins = False
 options.lefdef_config.produce_obstructions = False
-options.lefdef_config.produce_routing = False
+wires = globals().get("wires", "").split()
+options.lefdef_config.produce_routing = bool(wires)
 options.lefdef_config.produce_special_routing = False
 options.lefdef_config.produce_via_geometry = False
 
@@ -28,14 +30,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# outlines only, macros filled
+# outlines in blue, the chosen wires in orange
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
-    layer.visible = layer.source_name == "OUTLINE"
-    layer.fill_color = 0x2060a0
-    layer.frame_color = 0x2060a0
-    layer.dither_pattern = 1
+    wire = layer.source_name.split(".")[0] in wires and not layer.source_name.endswith("OUTLINE")
+    layer.visible = layer.source_name == "OUTLINE" or wire
+    layer.fill_color = 0xe07020 if wire else 0x2060a0
+    layer.frame_color = 0xe07020 if wire else 0x2060a0
+    layer.dither_pattern = 0 if wire else 1
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
