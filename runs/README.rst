@@ -93,11 +93,41 @@ slack here is an estimate.
      - stock tree on ideal-clock budgets, a routing trial
    * - ``route-l2``
      - 6f79396
-     - detailed routing, fourth pass (stopped)
+     - detailed routing, 64 iterations
      - +48.8
      - 0
      - +47.9 (SS), +20.0 (FF)
      - 0
-     - 1,811 router markers after the third pass
+     - 1 router marker
      - 
-     - global-routing estimates
+     - global-routing estimates; trunk-layer check fails (31 shapes)
+   * - ``signoff-route-l2``
+     - 6f79396, clock buffers renamed
+     - sign-off, every check
+     - +76.0
+     - 0
+     - +45.6 (SS), +17.3 (FF)
+     - 
+     - 1 router marker, DRC clean
+     - 93,128 placed
+     - 12,498 (cells); fails slew (605 pins at SS), routing, rtl
+   * - ``final-l2``
+     - 24f780c
+     - GDS, after the slew ECO
+     - 
+     - 
+     - 
+     - 0
+     - 1 router marker
+     - 95,945 placed
+     - trunk-layer check fails on one net (3 shapes)
+   * - ``signoff-final-l2``
+     - 24f780c
+     - sign-off, every check, both modes
+     - +57.4
+     - 0
+     - +44.8 (SS), +17.8 (FF)
+     - 
+     - 1 router marker, DRC clean
+     - 95,945 placed
+     - 12,827 (cells); fails routing and rtl, goals error, all listed
