@@ -130,4 +130,5 @@ slack here is an estimate.
      - 
      - 1 router marker, DRC clean
      - 95,945 placed
-     - 12,827 (cells); fails routing and rtl, goals error, all listed
+     - 12,827 (cells); ``SIGNOFF OPEN``: routing, rtl and the locked
+       aspect-ratio goal on the pending list

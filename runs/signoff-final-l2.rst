@@ -53,8 +53,12 @@ Sign-off
        rebuilt, levels and faults have nothing to judge
 
 The pending list was written while this run was going, so its verdict was
-``SIGNOFF FAIL ... failed: rtl, routing, goals``. A second run with the list
-in place follows below.
+``SIGNOFF FAIL ... failed: rtl, routing, goals``. A second full run on the
+same layout, with the list in place and without ``--record``, gave the same
+figures and ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN ric (not signed off): 26 passed; open: rtl, routing, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------
