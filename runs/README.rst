@@ -164,3 +164,13 @@ slack here is an estimate.
      - 0 router markers
      - 87,009
      - 12,170 (cells)
+   * - ``signoff-l5``
+     - 75272c1
+     - GDS and sign-off, from an emptied build folder (SIGNOFF OPEN)
+     - +82.6
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router markers
+     - 87,009
+     - 12,170 (cells)
