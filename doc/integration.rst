@@ -5,10 +5,11 @@ Integration
 227.934 x 126.630 um with two clocks, ``clk_core`` at 800 MHz for the data
 path and ``clk_ring`` at 100 MHz for the control ring, two asynchronous
 resets, eight scan chains and one supply pair fed at its M9 straps. Its
-signal pins are on the south and west edges. Figures here come from the
-layout of run ``final-l2`` and its full sign-off run ``signoff-final-l2``
-(``runs/final-l2.rst``, ``runs/signoff-final-l2.rst``), and each table names
-its run. The memories have only a typical timing and power view, so every
+signal pins are on the south and west edges. Figures here come from run
+``signoff-l5``, one ``make signoff`` from an emptied build folder at commit
+75272c1, which built the layout and ran the sign-off on it. Its layout is the same as
+that of ``signoff-l4`` (``runs/signoff-l4.rst``), and each table names its
+run. The memories have only a typical timing and power view, so every
 figure marked *est.* rests on them and is an estimate.
 
 Views
@@ -67,7 +68,7 @@ Pins and budgets
 ----------------
 
 Pins are 0.024 x 0.24 um at the die edge, on a 0.48 um pitch. Positions are
-pin centres from the die's south-west corner in the layout of ``final-l2``.
+pin centres from the die's south-west corner in the layout of ``signoff-l5``.
 Bus bits run from bit 0 upward, west to east on the south edge and north to
 south on the west edge.
 
@@ -126,12 +127,12 @@ input and 4 fF on every output. The pin plan is in ``flow/plan.tcl`` and
 The budgets count from the clock edge as it reaches the block's registers,
 not from the clock pin. The SDC takes the register nearest the mean arrival
 (midway between early and late) as the reference of each delay. At SS that
-edge is 303.8 ps after the edge at the ``clk_core`` pin and 129.2 ps after
-the one at ``clk_ring``, and at FF 204.2 and 84.9 ps (``signoff-final-l2``).
-For example, at SS a ``ret_range`` bit must reach its pin by 803.8 ps after
-the ``clk_core`` edge at the pin (303.8 + 500), and may change from 303.8 ps
-on. A ``pkt_data`` bit is valid at its pin by 993.8 ps (303.8 + 1,250 - 560)
-and holds until 303.8 ps after the next edge. If the chip's tree takes the
+edge is 304.0 ps after the edge at the ``clk_core`` pin and 127.0 ps after
+the one at ``clk_ring``, and at FF 204.1 and 83.8 ps (``signoff-l5``).
+For example, at SS a ``ret_range`` bit must reach its pin by 804.0 ps after
+the ``clk_core`` edge at the pin (304.0 + 500), and may change from 304.0 ps
+on. A ``pkt_data`` bit is valid at its pin by 994.0 ps (304.0 + 1,250 - 560)
+and holds until 304.0 ps after the next edge. If the chip's tree takes the
 block's clock pin as a sink with the insertion delay below, its own
 registers see the edge when ours do, and the budgets hold as written.
 
@@ -144,7 +145,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``final-l2`` with the parasitics of ``signoff-final-l2`` (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``signoff-l5`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -156,57 +157,57 @@ sinks.
    * - ``clk_core``
      - SS
      - late
-     - 322.1 / 333.6 / 346.5
-     - 333.8 / 337.4 / 340.6
-     - 24.4
+     - 321.4 / 333.8 / 343.5
+     - 335.1 / 339.6 / 342.8
+     - 22.2
    * - ``clk_core``
      - SS
      - early
-     - 265.4 / 274.0 / 284.8
-     - 275.9 / 278.1 / 280.8
-     - 19.4
+     - 264.7 / 274.2 / 281.2
+     - 276.3 / 279.9 / 282.4
+     - 17.7
    * - ``clk_core``
      - FF
      - late
-     - 209.5 / 218.6 / 228.3
-     - 219.5 / 221.5 / 223.9
-     - 18.8
+     - 209.1 / 218.6 / 226.2
+     - 218.7 / 222.5 / 224.6
+     - 17.2
    * - ``clk_core``
      - FF
      - early
-     - 182.6 / 189.8 / 198.3
-     - 191.4 / 192.8 / 194.9
-     - 15.7
+     - 182.1 / 189.7 / 195.9
+     - 190.4 / 193.7 / 195.4
+     - 13.9
    * - ``clk_ring``
      - SS
      - late
-     - 137.8 / 142.8 / 146.2
+     - 137.2 / 140.4 / 146.3
      - 
-     - 8.4
+     - 9.1
    * - ``clk_ring``
      - SS
      - early
-     - 112.0 / 115.6 / 118.2
+     - 111.4 / 113.7 / 118.0
      - 
-     - 6.2
+     - 6.6
    * - ``clk_ring``
      - FF
      - late
-     - 87.2 / 91.2 / 94.4
+     - 86.9 / 90.0 / 95.4
      - 
-     - 7.2
+     - 8.5
    * - ``clk_ring``
      - FF
      - early
-     - 75.4 / 78.6 / 81.2
+     - 75.1 / 77.5 / 81.8
      - 
-     - 5.7
+     - 6.7
 
-``clk_core`` reaches 10,622 registers and the seven memories, and
+``clk_core`` reaches 10,632 registers and the seven memories, and
 ``clk_ring`` 364 registers. The memories' figures depend on their typical
-pin loads. The registers on port paths lie within 5.8 ps of the mean arrival
-on ``clk_core`` and 2.6 ps on ``clk_ring`` at SS, and the worst clock slew
-at a register is 22.9 ps at TT (``signoff-final-l2``). The lane loop's clock
+pin loads. The registers on port paths lie within 7.9 ps of the mean arrival
+on ``clk_core`` and 2.8 ps on ``clk_ring`` at SS, and the worst clock slew
+at a register is 21.3 ps at TT (``signoff-l5``). The lane loop's clock
 gate is the only gated clock.
 
 Resets
@@ -256,15 +257,18 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The synchronizer
 flip-flops are on no chain. A chain inverts once for each of its
 flip-flops and inverters (Interface, Scan chains).
 
-.. list-table:: Chains of ``final-l2`` (``scan_chains.txt``)
+.. list-table:: Chains of ``signoff-l5`` (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0 to 6
+   * - 0, 1, 3 and 5
      - ``clk_core``
-     - 1,516
+     - 1,517
+   * - 2, 4 and 6
+     - ``clk_core``
+     - 1,518
    * - 7
      - ``clk_ring``
      - 354
@@ -273,9 +277,9 @@ Shift is ``scan_mode`` and ``scan_en`` at 1 with both clocks at 10 ns
 (``constraints/ric_shift.sdc``). The tester drives every input and samples
 every output at 40% of the shift period, 4,000 ps of 10,000 from the mean
 clock arrival at the registers, with minimum delays of 0, and it holds the
-resets steady around the shift edges. In ``signoff-final-l2`` shift has
-+5,201.1 ps of setup slack at SS and +44.8 ps of hold slack at SS and
-+17.8 ps at FF.
+resets steady around the shift edges. In ``signoff-l5`` shift has
++5,185.7 ps of setup slack at SS and +31.8 ps of hold slack at SS and
++10.5 ps at FF (*est.*, because that path ends at a lane table memory).
 
 Power
 -----
@@ -286,7 +290,7 @@ on M5 and M6 (5.4 um pitch) and M7 and M8 (21.6 um pitch) to vertical M9
 straps, which are the block's supply pins. The chip's grid must land on the
 M9 straps.
 
-.. list-table:: M9 supply straps of ``final-l2``, 1.6 um wide, from y 1.071 to 125.559 um
+.. list-table:: M9 supply straps of ``signoff-l5``, 1.6 um wide, from y 1.071 to 125.559 um
    :header-rows: 1
 
    * - Net
@@ -308,24 +312,24 @@ M9 straps.
 In ``flow/pdn.tcl`` the M9 straps have a 21.6 um pitch and a 6.0 um offset
 from the core edge, which lies 1.944 um inside the die's west edge.
 
-.. list-table:: Sign-off run ``signoff-final-l2``, sustained workload at TT
+.. list-table:: Sign-off run ``signoff-l5``, sustained workload at TT
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power
-     - 56.6 mW (*est.*), 1,007.8 nJ over 17.8 us
+     - 57.1 mW (*est.*), 1,016.4 nJ over 17.8 us
    * - of which memories
      - 28.3 mW (*est.*, from the typical views and the specification's
        per-macro figures)
    * - of which clock
-     - 12.4 mW
+     - 13.1 mW
    * - of which leakage
      - 1.1 mW
    * - Static IR drop, ``VDD``
-     - 1.93%, 13.5 mV (*est.*), at ``lanes[0].lane_table.memory``
+     - 1.91%, 13.4 mV (*est.*), at ``lanes[0].lane_table.memory``
    * - Static IR drop, ``VSS``
-     - 1.90%, 13.3 mV (*est.*), at the same memory
+     - 1.91%, 13.3 mV (*est.*), at the clock buffer ``clock_memory_1_buf``
 
 The drop is computed with ideal supplies at the M9 straps. In the chip the
 drop of the chip's own grid down to those straps adds to the block's, so the
@@ -354,11 +358,19 @@ What was not checked
 * The IR drop is static only. Neither dynamic drop nor electromigration was
   analysed.
 * The timer's slew checks leave out the SDC's 40 ps clock-path limit. The
-  clock slews were measured at the registers instead: 22.9 ps at TT in
-  ``signoff-final-l2``, and 25.9 ps at SS and 23.0 ps at FF with
-  ``checks/clock_transition.tcl`` on the same layout and parasitics.
-* ``signoff-final-l2`` ends ``SIGNOFF OPEN``. One router marker remains at
-  the output banks' corner, the sign-off ``rtl`` check cannot prove the final
-  netlist equal to the RTL from any start state (our lockstep simulation
-  from reset stands in), and the trunk-layer check fails on 3.5 um of M5 on
-  one clock net. The README's Open items give the details.
+  clock slews were measured at the registers instead: 21.3 ps at TT in
+  ``signoff-l5``, and 24.7 ps at SS and 21.2 ps at FF with
+  ``checks/clock_transition.tcl`` on the same layout and parasitics, all
+  within the 40 ps limit.
+* The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
+  rest on 64 random runs of 20,000 cycles rather than on a proof. Our
+  lockstep simulation from reset also passes on the final netlist.
+* ``signoff-l5`` ends
+  ``SIGNOFF OPEN ric (not signed off): 29 passed; open: faults``, and the
+  block is not signed off yet. The layout has no router markers, and the
+  routing and DRC checks pass. Our own trunk-layer check (``check-trunk``)
+  fails on 64 shapes below M6 on 27 of the 145 clock nets above the leaves.
+  These are M5 jogs between M6 tracks and M2 and M3 hops between clock cells
+  about 1 um apart. While it fails, the sign-off ``faults`` check cannot
+  judge its trunk-layer fault, and that is what keeps the run open. The
+  README's Open items give the details.

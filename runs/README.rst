@@ -174,3 +174,13 @@ slack here is an estimate.
      - 0 router markers
      - 87,009
      - 12,170 (cells)
+   * - ``trunk-eco``
+     - after dbf3283
+     - trunk ECO on signoff-l5's routed database (not converged)
+     - 
+     - 
+     - 
+     - 
+     - 61 router markers after round 1 of 3
+     - 
+     - 
