@@ -58,6 +58,14 @@ The check named 27 nets, which fell into 3 rounds (15, 9 and 3 nets). With
      - round 1 again ended with 61 markers; the second router call in the
        session grew to 49 GB and was killed for lack of memory
 
+A last try split the work into sessions: round 1 alone (15 nets, 8
+threads, 61 markers after its 2 passes), then a repair pass with every net
+free in a session of its own. After round 1, the trunk check named only
+the 12 nets of the later rounds, so none of the 15 rerouted nets had a low
+shape. The repair pass went 188, 188, 188, 3, then 1 marker for 29 passes,
+and was stopped there unfinished, so its layout was never judged by the
+check.
+
 So attempt 2 did not close the class, and it is not in ``make``'s flow; the
 layout of ``signoff-l5`` keeps its 64 low shapes. What limits it:
 
@@ -70,8 +78,8 @@ layout of ``signoff-l5`` keeps its 64 low shapes. What limits it:
   round needs a session of its own, which with the held copy rebuilt each
   time costs about 15 minutes a round on 12 threads.
 
-Not run: the repair pass after the rounds, the trunk check on a rerouted
-layout, and sign-off on one. The next attempt has to differ at the cause,
+Not run: a finished repair pass, the trunk check after one, and sign-off
+on a rerouted layout. The next attempt has to differ at the cause,
 for example clock cells of one net placed more than two gcells apart so that
 the global router's low-layer guides at their pins do not meet, or the
 trunk nets routed on M6 and M7 before the signals and held while those
