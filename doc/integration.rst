@@ -373,4 +373,6 @@ What was not checked
   These are M5 jogs between M6 tracks and M2 and M3 hops between clock cells
   about 1 um apart. While it fails, the sign-off ``faults`` check cannot
   judge its trunk-layer fault, and that is what keeps the run open. The
-  README's Open items give the details.
+  flow has since been changed to route the trunks before the signals
+  (``runs/trunk-route.rst``), but the views and figures here are still
+  from ``signoff-l5``'s layout. The README's Open items give the details.

@@ -184,3 +184,25 @@ slack here is an estimate.
      - 61 router markers after round 1 of 3
      - 
      - 
+   * - ``release-l5``
+     - b3814a3
+     - ``signoff run --release`` on ``signoff-l5``'s build (SIGNOFF FAIL:
+       the pending trunk fault fails under ``--release``; 30 checks pass)
+     - +82.6
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router markers
+     - 87,009
+     - 12,170 (cells)
+   * - ``trunk-route``
+     - 110e005
+     - trunk route on signoff-l5's global route, then detailed routing
+       with the trunks held (``runs/trunk-route.rst``)
+     - 
+     - 
+     - 
+     - 
+     - check-trunk clean on the trunk route
+     - 
+     - 

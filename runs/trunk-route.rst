@@ -1,0 +1,98 @@
+Trunk class, attempt 3: the trunks routed before the signals and held
+======================================================================
+
+``check-trunk`` fails on ``signoff-l5``: 64 shapes below M6 beyond pin
+access on 27 of the 145 clock nets above the leaves (M5 jogs between M6
+tracks, M5 legs across strap pairs, M2 and M3 hops between clock cells about
+1 um apart). Attempt 1 routed these nets alone and left 14 shapes, and did
+not hold them afterwards; attempt 2 rerouted them after the signals and did
+not converge (``runs/judge-l3.rst``, ``runs/trunk-eco.rst``).
+
+Attempt 3 changes where the trunks are decided. After global routing the
+145 nets are routed alone (``flow/trunk_route.tcl``), and their wiring then
+stands as fixed special wiring while the signals route, so the signals'
+router can neither move them nor send them down
+(``flow/trunk_hold_pre.tcl`` and ``flow/trunk_hold_post.tcl``, the flow's
+``PRE_DETAIL_ROUTE_TCL`` and ``POST_DETAIL_ROUTE_TCL``). It is in make's
+flow from commit 110e005.
+
+Every trial below ran on a copy of ``signoff-l5``'s ``5_1_grt.odb``.
+
+What was tried for the trunk route
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - the 145 nets alone, bottom routing layer M6 for the call
+       (``set_routing_layers``)
+     - the router cannot reach the M1 pins: ``[ERROR DRT-0255] Maze Route
+       cannot find path`` in the first pass
+   * - the same with ``-via_access_layer M6``
+     - the same error
+   * - M2 to M5 blocked outside the pin windows over the whole die, nets
+       in 8 rounds of non-clashing groups
+     - a pass over the first 27 nets took more than 5 minutes (80% after
+       5:08, 13 GB); 8 rounds were too slow, stopped
+   * - blocks only over each net's M6 and M7 guides grown by 2 um, one
+       block list a net
+     - the router spent over 37 minutes in the first pass, in
+       ``FlexDRWorker::initMazeCost_fixedObj`` (overlapping blocks are
+       prepared in every worker they meet), stopped
+   * - the blocks merged into disjoint strips over the guides grown by one
+       GCell (0.6 um), all 145 nets in one call
+     - 10,100 blocks; 440, 6, 1 markers, then 1 marker for 17 passes
+       (M2 spacing of ``lanes[1].rans_lane.loop_clk`` to the VDD rail
+       between its clock gate and its root buffer, cells that abut, whose
+       windows had been cut apart); the stage stopped on it
+   * - a pin that lies within the other's reach gets its window clipped to
+       the other's rather than cut apart; nets that a marker or the check
+       names are routed again in groups whose windows lie more than 2 um
+       from each other's guides, each router call in a session of its own
+     - call 1: 432, 6, 1 markers, ending with 1 (the same net), 22 min
+       on 8 threads, 20.1 GB; check: 30 shapes. Round 2 (20 nets, groups
+       of 14, 5 and 1): 0 markers; check: 5 shapes on 3 nets. Rounds 3
+       and 4 left the same 5 (listed below). 38 min in all, with a sign-off
+       run on 6 threads beside it
+   * - later rounds block the guides and the windows grown by 2 um, and the
+       first call's areas take in the windows too
+     - on the result of the try above, round 2 routed the 3 nets in 2 calls
+       (8 and 4 markers, then 0; 5 min on 5 threads, 5.2 GB). Check:
+       clean
+
+The 5 shapes that the one-GCell areas left::
+
+    low  clock_tap_5 (clk_core): wire on M2, 0.684 um, from (23.049, 102.519) to (23.733, 102.519)
+    low  clknet_2_2__leaf_clock_tap_5 (clk_core): wire on M5, 0.452 um, from (35.484, 102.156) to (35.484, 102.608)
+    low  clknet_2_2__leaf_clock_tap_5 (clk_core): via on VIA56, 0.000 um, from (35.484, 102.608) to (35.484, 102.608)
+    low  clock_split_2 (clk_core): wire on M5, 1.536 um, from (120.012, 30.224) to (120.012, 31.760)
+    low  clock_split_2 (clk_core): via on VIA56, 0.000 um, from (120.012, 31.760) to (120.012, 31.760)
+
+The M2 hop joins two pins of one net in one GCell, where the global router
+lays no trunk guide, so the cut between their windows lay outside every
+blocked area. The M5 legs lie beside the guides, beyond one GCell. The
+committed stage therefore blocks the windows' surroundings as well, and
+2 um round the guides in later rounds.
+
+The check on the clean result::
+
+    TRUNK CHECK: clean, 145 clock nets above the leaves (138 of clk_core, 7 of clk_ring) with 4956.8 um on M6-M7 and 9838 pin-access shapes below within 0.597 um in x and 0.953 um in y of a pin, 634 leaf nets
+
+Holding the trunks while the signals route
+------------------------------------------
+
+The hold was first read back without routing: on the trunk-route result,
+the two hooks in turn left every one of the 145 nets with the same wire
+length and shape count, and the database with the same 776,021 guides. The
+held copy draws each wire with half its width beyond its ends, each via as
+it is, and each patch as a 0.2 um square, larger than any patch the router
+writes here, so the signals keep at least their spacing from the real
+shapes. The clock nets' non-default spacing is not applied between a held
+trunk and a signal; the signals see the deck's spacing only.
+
+Not run on the committed stage as a whole: its first call, whose areas now
+take in the windows, was judged only as part of the trial above (the
+result of the earlier first call, then the committed later rounds). The
+clean ``make signoff`` that runs the stage from the start is still to come.
