@@ -372,7 +372,6 @@ What was not checked
   fails on 64 shapes below M6 on 27 of the 145 clock nets above the leaves.
   These are M5 jogs between M6 tracks and M2 and M3 hops between clock cells
   about 1 um apart. While it fails, the sign-off ``faults`` check cannot
-  judge its trunk-layer fault, and that is what keeps the run open. The
-  flow has since been changed to route the trunks before the signals
-  (``runs/trunk-route.rst``), but the views and figures here are still
-  from ``signoff-l5``'s layout. The README's Open items give the details.
+  judge its trunk-layer fault, and that is what keeps the run open. Three
+  layout attempts have not closed it. The README's Open items give the
+  details.

@@ -187,7 +187,8 @@ slack here is an estimate.
    * - ``release-l5``
      - b3814a3
      - ``signoff run --release`` on ``signoff-l5``'s build (SIGNOFF FAIL:
-       the pending trunk fault fails under ``--release``; 30 checks pass)
+       the pending trunk fault fails under ``--release``; 30 checks pass;
+       ``runs/release-1.0.rst``)
      - +82.6
      - 0
      - +10.5 (FF)
@@ -197,12 +198,13 @@ slack here is an estimate.
      - 12,170 (cells)
    * - ``trunk-route``
      - 110e005
-     - trunk route on signoff-l5's global route, then detailed routing
-       with the trunks held (``runs/trunk-route.rst``)
+     - trunk route on signoff-l5's global route (check-trunk clean), then
+       detailed routing with the trunks held, stopped after 6 passes
+       (``runs/trunk-route.rst``)
      - 
      - 
      - 
      - 
-     - check-trunk clean on the trunk route
+     - 361 router markers after pass 5, 346 against held trunks
      - 
      - 

@@ -12,9 +12,10 @@ Attempt 3 changes where the trunks are decided. After global routing the
 145 nets are routed alone (``flow/trunk_route.tcl``), and their wiring then
 stands as fixed special wiring while the signals route, so the signals'
 router can neither move them nor send them down
-(``flow/trunk_hold_pre.tcl`` and ``flow/trunk_hold_post.tcl``, the flow's
-``PRE_DETAIL_ROUTE_TCL`` and ``POST_DETAIL_ROUTE_TCL``). It is in make's
-flow from commit 110e005.
+(``flow/trunk_hold_pre.tcl`` and ``flow/trunk_hold_post.tcl``, as
+``PRE_DETAIL_ROUTE_TCL`` and ``POST_DETAIL_ROUTE_TCL``). It was in make's
+flow at commit 110e005 and was taken out again at 9f7f7ec, after the
+signals' route below.
 
 Every trial below ran on a copy of ``signoff-l5``'s ``5_1_grt.odb``.
 
@@ -92,7 +93,43 @@ writes here, so the signals keep at least their spacing from the real
 shapes. The clock nets' non-default spacing is not applied between a held
 trunk and a signal; the signals see the deck's spacing only.
 
-Not run on the committed stage as a whole: its first call, whose areas now
-take in the windows, was judged only as part of the trial above (the
-result of the earlier first call, then the committed later rounds). The
-clean ``make signoff`` that runs the stage from the start is still to come.
+The signals' route with the trunks held
+---------------------------------------
+
+On the clean trunk result, ``do-5_2_route`` ran with the flow's settings on
+12 threads (``FLOW_VARIANT=t3``); the first hook held 145 nets. It did not
+converge, and was stopped after 6 passes (66 minutes):
+
+==========  ===========================  ============================
+Pass        signals, trunks held         ``signoff-l5`` (all together)
+==========  ===========================  ============================
+0           24,260                       22,670
+1           3,492                        2,807
+2           2,897                        1,735
+3           504                          13
+4           383                          0 after later passes
+5           361
+==========  ===========================  ============================
+
+Of the 361 markers, 311 are shorts, 33 metal spacing, 15 end-of-line
+keep-outs and 2 end-of-line spacing, on M2 but for 2 on M3. 346 of them
+name a held clock net (112 of the 145), for example::
+
+    violation type: Short
+        srcs: net:_018727_ net:clknet_2_1__leaf_clock_tap_3
+        bbox = (80.4050, 30.1140) - (80.4110, 30.1250) on Layer M2
+
+The cause: while the trunks routed, every other net stood as a special net,
+which the router computes no access points for. The trunks' M2 pin-access
+pieces took spots over the neighbouring cells' pins that those pins'
+signals need for their own access, and once held they cannot move. So
+attempt 3 did not close the class either, and the stage is not in the
+flow; ``signoff-l5``'s layout keeps its 64 low shapes.
+
+Not run: the finish, the trunk check and sign-off on a layout from this
+flow, and the committed stage's first call as a whole (its areas take in
+the windows; the trial above ran the earlier first call and the committed
+later rounds). What might close it, not tried: routing the trunks with the
+other nets kept as ordinary unrouted nets, so that their access points are
+known, or letting the last repair passes move the held wiring and judging
+what they move.
