@@ -133,3 +133,42 @@ later rounds). What might close it, not tried: routing the trunks with the
 other nets kept as ordinary unrouted nets, so that their access points are
 known, or letting the last repair passes move the held wiring and judging
 what they move.
+
+A further try: M2 only over the trunks' own pins
+------------------------------------------------
+
+Since the held trunks' M2 pieces were what the signals ran into, a further
+try left M2 open only over each trunk pin grown by 0.1 um in x and 0.036 um
+(one M2 track) in y, and blocked it elsewhere in the windows; M3 to M5 kept
+the whole windows. The stage was otherwise the committed one, run from the
+start on a copy of ``signoff-l5``'s global route (scratch copies of the
+scripts, not committed):
+
+* call 1 (145 nets, 17,197 blocks): 620, 4, 1 markers, ending with the
+  same single marker as before; the check found 20 low shapes;
+* round 2 (16 nets, groups of 13 and 3): 0 markers; the check was clean
+  (145 nets, 4,961.6 um on M6 and M7, 9,817 pin-access shapes below within
+  the reach);
+* 33 min on 8 threads, with CI beside it for its first minutes.
+
+This also ran the committed stage's first call as a whole, with the
+windows inside the blocked areas, apart from the M2 change.
+
+The signals' route with these trunks held (``do-5_2_route`` on 12
+threads, ``FLOW_VARIANT=a4``) went as the first one did, and was stopped
+after 3 passes (46 min), with no marker report written yet:
+
+==========  ==================  ==================  ==================
+Pass        M2 over pins only   first trunk route   ``signoff-l5``
+==========  ==================  ==================  ==================
+0           24,270              24,260              22,670
+1           3,565               3,492               2,807
+2           2,935               2,897               1,735
+==========  ==================  ==================  ==================
+
+So the trunks' M2 runs were not the whole cause: with M2 kept to their own
+pins' via pads, the signals still met the held trunks about as often. The
+via stacks over the clock cells' pins, and the M3 to M5 pieces in the
+windows, stand where the neighbouring pins' access runs, and the router
+cannot move them. Not tried: routing the trunks with the other nets' access
+points reserved, or letting the last repair passes move the held wiring.
