@@ -25,7 +25,9 @@ FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/config.mk flow/layer_rc.tcl flow/plan.tc
 	flow/floorplan_checks.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/flow_checks.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/scan_reorder.tcl constraints/ric_flow.sdc
-ROUTE_INPUTS := flow/route.mk flow/clock_layers.tcl
+ROUTE_INPUTS := flow/route.mk flow/global_route_pre.tcl flow/clock_layers.tcl flow/trunk_keepout.tcl flow/clock_walk.tcl \
+	flow/clock_nets.tcl flow/trunk_route.tcl flow/trunk_route_call.tcl flow/trunk_hold.tcl flow/trunk_hold_pre.tcl \
+	flow/trunk_hold_post.tcl checks/trunk_layers.tcl
 FINISH_INPUTS := flow/finish.mk flow/eco_slew.tcl
 
 # Routing runs on a fixed count of threads, so that it repeats exactly
@@ -118,8 +120,12 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sum
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
+# The clock nets above the leaves are then routed alone and written back
+# into the global route's database; a failed trunk route leaves none.
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk \
+		|| { rm -f $@; exit 1; }
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

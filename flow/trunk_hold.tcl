@@ -130,6 +130,10 @@ proc overlaps {a b} {
 # A patch (the router's minimum-area fill) hangs from a point by offsets that
 # the decoder gives Tcl no way to read, so it is held as a square of 0.1 um
 # either side of that point, larger than any patch the router writes here.
+# A net with a non-default rule keeps that rule's spacing against the
+# signals: the router sees only the deck's spacing to special wiring, so on
+# M2 and up each held shape, a via's metal too, grows by the rule's spacing
+# less the layer's. M1 never grows, since the neighbours' pins lie there.
 proc wire_width {net layer} {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
@@ -139,6 +143,18 @@ proc wire_width {net layer} {
     }
   }
   return [$layer getWidth]
+}
+
+proc ndr_extra {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
 }
 
 proc hold {net} {
@@ -161,7 +177,7 @@ proc hold {net} {
       } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
         set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
         if {$last ne "" && $last ne $point} {
-          set half [expr {[wire_width $net $layer] / 2}]
+          set half [expr {[wire_width $net $layer] / 2 + [ndr_extra $net $layer]}]
           lassign $last x1 y1
           lassign $point x2 y2
           odb::dbSBox_create $swire $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
@@ -174,13 +190,26 @@ proc hold {net} {
           error "a via of [$net getName] has no point to stand on"
         }
         odb::dbSBox_create $swire $via {*}$last NONE
+        lassign $last x y
+        foreach box [$via getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {$box_layer eq "NULL"} {
+            continue
+          }
+          set extra [ndr_extra $net $box_layer]
+          if {$extra > 0} {
+            odb::dbSBox_create $swire $box_layer [expr {$x + [$box xMin] - $extra}] [expr {$y + [$box yMin] - $extra}] \
+              [expr {$x + [$box xMax] + $extra}] [expr {$y + [$box yMax] + $extra}] NONE
+          }
+        }
         set layer [$decoder getLayer]
       } elseif {$opcode == $odb::dbWireDecoder_RECT} {
         if {$last eq ""} {
           error "a patch of [$net getName] has no point to stand on"
         }
         lassign $last x y
-        odb::dbSBox_create $swire $layer [expr {$x - $::patch}] [expr {$y - $::patch}] [expr {$x + $::patch}] [expr {$y + $::patch}] NONE
+        set size [expr {$::patch + [ndr_extra $net $layer]}]
+        odb::dbSBox_create $swire $layer [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}] NONE
       }
     }
     $wire detach

@@ -30,12 +30,12 @@
 # since a second call in one session keeps the first one's memory. The
 # signals' detailed route then holds this wiring in the same way
 # (trunk_hold_pre.tcl, trunk_hold_post.tcl). The stage rewrites 5_1_grt.odb.
-# It is not part of make's flow: on signoff-l5's global route it left no
-# low shape, but the signals' detailed route with this wiring held stalled
-# at 361 router markers, 346 of them against held trunk wiring on M2 at the
-# signals' pin access (runs/trunk-route.rst). To try it, run it after
-# do-5_1_grt with the flow's 'run' target, and give do-5_2_route the two
-# hold scripts as PRE_DETAIL_ROUTE_TCL and POST_DETAIL_ROUTE_TCL.
+# Make's flow runs it after do-5_1_grt. Without a keep-out, on signoff-l5's
+# global route, it left no low shape, but the signals' detailed route with
+# this wiring held stalled at 361 router markers, 346 of them against held
+# trunk wiring at the pin access of the neighbouring cells
+# (runs/trunk-route.rst); the keep-out before global routing
+# (trunk_keepout.tcl) moves those pins away.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] trunk_hold.tcl]
