@@ -268,3 +268,16 @@ picture: $(RESULTS)/6_final.def
 		PICTURE_DESIGN=$(RESULTS)/6_final.odb PICTURE_NETS=$(abspath $(dir $(PICTURE))clock_nets.txt)
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd placed=$(RESULTS)/6_final.def \
 		-rd nets=$(dir $(PICTURE))clock_nets.txt -rd png=$(PICTURE)
+
+# Picture of the trunk keep-out round a group of trunk cells, from the global
+# route's database, which holds the keep-out until the signals are routed
+KEEPOUT_PICTURE := build/pics/keepout.png
+.PHONY: keepout-picture
+keepout-picture: $(RESULTS)/5_1_grt.odb
+	mkdir -p $(dir $(KEEPOUT_PICTURE))
+	rm -f $(KEEPOUT_PICTURE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keepout_picture.tcl RUN_LOG_NAME_STEM=keepout_picture \
+		PICTURE_DESIGN=$(RESULTS)/5_1_grt.odb PICTURE_DEF=$(abspath $(dir $(KEEPOUT_PICTURE)))/keepout.def \
+		PICTURE_CELLS=$(abspath $(dir $(KEEPOUT_PICTURE)))/keepout_cells.txt
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/keepout_picture.py -rd placed=$(dir $(KEEPOUT_PICTURE))keepout.def \
+		-rd cells=$(dir $(KEEPOUT_PICTURE))keepout_cells.txt -rd png=$(KEEPOUT_PICTURE)

@@ -3,13 +3,13 @@
 #
 # The trunk route lays each trunk pin's via stack and its M2 to M5 pieces
 # before the signals route, and the signals' route then holds them. On
-# signoff-l5's clock tree, with the trunks routed so and held, 308 of the
-# router's 361 markers named a held trunk and a signal whose pin lay at the
-# marker (runs/trunk-keepout.rst). Every one of those signal pins belonged
-# to a cell in the trunk cell's own row or in the row just above or below,
-# within 0.101 um in x and 0.133 um in y of the trunk pin; none lay two rows
-# away, although 12,439 pins of other cells lie within the check's reach
-# there. So the keep-out spans the trunk pin's own row and one row either
+# signoff-l5's global route, with the trunks routed so and held, 346 of the
+# router's 361 markers named a held trunk, and 345 of those lay at the pin
+# of the signal they named (runs/trunk-keepout.rst). Every such pin
+# belonged to a cell in the trunk cell's own row or in the row just above or
+# below, within 0.101 um in x and 0.133 um in y of the trunk pin; none lay
+# two rows away, although 12,179 pins of other cells lie within the check's
+# reach there on signoff-l5's clock tree. So the keep-out spans the trunk pin's own row and one row either
 # side, and clears 0.216 um in x either side of the pin: four sites, twice
 # the farthest conflict seen, rounded up to the site grid. On the own row
 # it lies outside the trunk cell, on the rows beside it over the whole run.
@@ -198,6 +198,9 @@ foreach blockage [$block getBlockages] {
       }
     }
   }
+}
+if {$inside} {
+  error "trunk keep-out: $inside cells overlap a keep-out after legalisation"
 }
 set core [$block getCoreArea]
 puts [format "trunk keep-out: %d pins of %d trunk cells on %d nets, %d blockages of %.1f um2 (%.2f%% of the core), %d cells moved, %.1f um on average" \
