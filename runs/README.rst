@@ -208,3 +208,15 @@ slack here is an estimate.
      - 361 router markers after pass 5, 346 against held trunks
      - 
      - 
+   * - ``keepout-k1``
+     - 425a66d
+     - trunk keep-out, global route without repair, trunk route
+       (check-trunk clean) and detailed routing with the trunks held, on a
+       copy of signoff-l5's clock tree (``runs/trunk-keepout.rst``)
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers after 7 passes; check-trunk clean
+     - 
+     - 
