@@ -60,6 +60,17 @@ kept.
        routing: ``FAIL ... 31``; a database that does not exist: ``FAIL ...
        cannot be read``; one with no routing: ``FAIL, clk_core of clk_core
        has no routing``
+   * - Trunk keep-out (``flow/trunk_keepout.tcl``, its check after
+       legalisation)
+     - signoff-l5's clock-tree database at commit 86411eb: 2,767 keep-outs,
+       7,427 cells moved, no cell inside a keep-out
+     - the same with the legaliser not run: ``trunk keep-out: 3152 cells
+       overlap a keep-out after legalisation``
+   * - Trunk hold, last hook (``flow/trunk_hold_post.tcl``)
+     - the signals' route of ``keepout-k1``: 145 nets put back, 2,767
+       keep-outs taken away, 777 trunk cells unlocked
+     - attempt 3's trunk route, which has no keep-out: ``no trunk keep-out
+       to take away: trunk_keepout.tcl has not run``
 
 The four-state run also failed once on the real RTL before commit 9077cc2::
 
