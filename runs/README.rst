@@ -220,3 +220,16 @@ slack here is an estimate.
      - 0 router markers after 7 passes; check-trunk clean
      - 
      - 
+   * - ``signoff-l6``
+     - 86411eb
+     - GDS and sign-off, from an emptied build folder, with the trunk
+       keep-out and trunk route (SIGNOFF FAIL: routing, drc, electrical,
+       rebuilt; check-trunk clean, faults 4 of 4;
+       ``runs/trunk-keepout.rst``)
+     - +84.9
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 router markers; 3 corner-spacing shapes against held trunks
+     - 86,992
+     - 12,168 (cells)

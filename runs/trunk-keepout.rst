@@ -162,3 +162,124 @@ away in the same row. All were gone after pass 6. The hooks reported::
     TRUNK CHECK: clean, 145 clock nets above the leaves (138 of clk_core, 7 of clk_ring) with 4964.4 um on M6-M7 and 9808 pin-access shapes below within 0.597 um in x and 0.953 um in y of a pin, 634 leaf nets
 
 Not run on this copy: fill, the final report, timing, and sign-off.
+
+The full run: ``signoff-l6``
+----------------------------
+
+Commit 86411eb, one ``make signoff SIGNOFF_FLAGS=--record`` on a new clone
+with an emptied build folder (nothing reused, no stamp written by hand),
+4 h 17 min, with the judge above and CI beside it in its first two hours.
+The databases up to the clock tree came out identical to ``signoff-l5``'s
+(same digests in the ORFS logs), and the keep-out gave the same figures as
+on ``signoff-l5``'s clock tree above.
+
+Verdict: ``SIGNOFF FAIL ric (not signed off): 25 passed; failed: routing,
+drc, electrical, rebuilt; not applicable: lock, frozen, antenna, levels,
+record``. The tool's lines for the failed checks, shortened::
+
+    PASS  faults       4 of 4 items passed, 97 s
+    FAIL  rebuilt      2 of 4 items passed, 0 s
+            fail views/ric_slow.lib: 339 entries differ from build/handoff/ric_slow.lib: ric/pkt_ready/timing/rise_constraint/values (209.34277 against 205.75014), ...
+            fail views/ric_fast.lib: 326 entries differ from build/handoff/ric_fast.lib: ...
+    FAIL  electrical   11 of 13 items passed, 244 s
+            fail slew/func/SS: 1 pins over; worst input332/A 0.08032 ns (at most 0.08)
+            fail slew/shift/SS: 1 pins over; worst input332/A 0.08032 ns (at most 0.08)
+    FAIL  routing      5 of 7 items passed, 1459 s
+            fail rules/Corner_Spacing/M2: 1 ...: _005687_ and clknet_2_2__leaf_clock_tap_10 at 162.493 35.973 um
+            fail rules/Corner_Spacing/M3: 2 ...: _046166_ and clock_trunk_2_3 at 130.455 86.107 um, _062171_ and clknet_2_2__leaf_clock_tap_5 at 34.191 105.643 um
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    FAIL  drc          3 of 4 items passed, 1493 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (34.19, 105.64) in ric; stock blocks have none
+
+What this shows:
+
+* The trunk class is closed in this layout. ``check-trunk`` is clean on
+  the final database, and sign-off's ``faults`` check now judges the trunk
+  fault and catches it (4 of 4). The pending row is gone.
+* ``rebuilt``: the committed views were release 1.0's. The two Liberty
+  models differ by more than 1% in some setup constraints at ``pkt_ready``,
+  and the LEF and the pin order are unchanged. The views rebuilt by this run
+  are now committed.
+* Routing and DRC: three corner-spacing shapes, each between a signal and a
+  held trunk, at the three places listed. The router keeps a signal at the
+  deck's spacing from special wiring but does not check corner-to-corner
+  spacing against it. These corners formed against trunks held as special
+  wiring, and the router's own marker count was 0. The M3 one at
+  (34.19, 105.64) is also the one DRC finding.
+* Electrical: one slew 0.32 ps over the 80 ps limit, at the input buffer of
+  ``ring_in_data[0]``. That buffer stands at (3.4, 80.7) um, 38 um from its
+  pin at the west edge (0, 119.1). Its 42 um net read just under the limit
+  in ``signoff-l5`` (42.2 um then, 42.0 now). This weakness comes from
+  placement and was there before, and the keep-out did not cause it.
+
+Not done: a scripted ECO on the routed database that reroutes the three
+signal nets with the trunks as ordinary routed nets, and moves
+``input332`` to its pin. A new ``make signoff`` and the release run have
+not been run either. The block is not signed off.
+
+=====================================  ===================  ===================
+Figure                                 ``signoff-l5``       ``signoff-l6``
+=====================================  ===================  ===================
+low shapes (check-trunk)               64 on 27 nets        0
+router markers by pass                 22,670, 2,807,       23,246, 3,007,
+                                       1,735, 13, 5, 5, 0   1,924, 74, 8, 8, 0
+detailed route, time and memory        69:04, 12 threads    67:01, 12 threads,
+                                                            28.7 GB
+trunk route                            not run              about 30 min, 4
+                                                            calls, 2 rounds
+placed cells (final)                   87,009               86,992
+cell area                              12,170 um2           12,168 um2
+keep-out                               none                 2,767 blockages,
+                                                            395.2 um2 (1.42%
+                                                            of the core), 7,427
+                                                            cells moved
+hold buffers at global routing         88                   85
+slew buffers at global routing         3,644                3,630
+setup WNS, SS, func                    +82.6 ps             +84.9 ps
+hold WNS, FF, both modes               +10.5 ps             +10.6 ps
+hold WNS, SS, both modes               +31.8 ps             +32.5 ps
+power                                  57.1 mW              57.1 mW
+IR drop, VDD / VSS                     1.91% / 1.91%        1.91% / 1.88%
+wire length                            475,440 um           478,120 um
+SLVT share                             9.0%                 8.9%
+clock slew (own check, SS and FF)      within 40 ps         within 40 ps
+verdict                                OPEN (faults)        FAIL (routing, drc,
+                                                            electrical, rebuilt)
+=====================================  ===================  ===================
+
+The cell area is the sign-off run's figure. Utilization at the start is
+51.73% in both. The routed utilization is 12,168 um2 of cells (12,170 in
+``signoff-l5``) in the same 27,887 um2 core, 43.6%, or 53.3% of the core
+less the memories' 5,056 um2.
+
+Worst paths (``python3 runs/worst_paths.py`` on the run's reports)::
+
+    func SS setup
+       +84.9 ps  lane_feed.beam[1] -> banks[0].symbol_bank.memory (clk_core)
+       +87.8 ps  packetizer.c_slot[1] -> packetizer.checksum.part[4] (clk_core)
+       +89.1 ps  core_reset/second_stage -> pkt_last (clk_core)
+    func FF hold
+       +10.6 ps  table_builder.tbl_wr_data[26] -> lanes[0].lane_table.memory (clk_core)
+       +11.2 ps  intake.match_intensity[0] -> predict.n_intensity[0] (clk_core)
+    shift FF hold
+       +10.6 ps  table_builder.tbl_wr_data[26] -> lanes[0].lane_table.memory (clk_core)
+       +11.2 ps  intake.match_intensity[0] -> predict.n_intensity[0] (clk_core)
+    SS hold, both modes
+       +32.5 ps  intake.s3_range[46] -> intake.s3_count[1] (clk_core)
+
+The worst setup and hold paths end at memories. Their timing views are
+typical only, so both figures are estimates.
+
+Own checks: check-outline (51.73%), reset-x, scan-shift (8 chains, 10,976
+flops), lockstep, check-trunk (clean), check-slvt (8.9% of 86,992 cells),
+check-aging, and check-clock-transition at SS and FF all pass.
+
+Stage times (ORFS logs): Yosys 4:53 and 0:18, synthesis database 0:24,
+global placement 2:41, placement repair 28:15, detailed placement 1:44,
+clock tree 3:35, global route with keep-out and repair 55:45, trunk route
+about 30 min, detailed route 67:01, fill 0:38, final report 5:29.
+
+``runs/keepout-l6.png`` is drawn by ``make keepout-picture``'s two steps
+on this run's ``5_1_grt.odb``. It shows a 14 x 7 um window at (11.6, 67.4)
+um with nine trunk cells (red), the other cells, their M1 pins and the
+keep-outs (blue hatch). ``runs/signoff-l6.png`` is the final database.
