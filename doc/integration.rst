@@ -9,7 +9,9 @@ signal pins are on the south and west edges. Figures here come from run
 ``signoff-l5``, one ``make signoff`` from an emptied build folder at commit
 75272c1, which built the layout and ran the sign-off on it. Its layout is the same as
 that of ``signoff-l4`` (``runs/signoff-l4.rst``), and each table names its
-run. The memories have only a typical timing and power view, so every
+run. The clock insertion table and the keep-outs come from ``signoff-l6``
+(commit 86411eb, ``runs/trunk-keepout.rst``), whose flow adds the trunk
+keep-out and trunk route. The memories have only a typical timing and power view, so every
 figure marked *est.* rests on them and is an estimate.
 
 Views
@@ -145,7 +147,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``signoff-l5`` with its own parasitics (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``signoff-l6`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -157,51 +159,51 @@ sinks.
    * - ``clk_core``
      - SS
      - late
-     - 321.4 / 333.8 / 343.5
-     - 335.1 / 339.6 / 342.8
-     - 22.2
+     - 321.0 / 332.5 / 343.8
+     - 334.5 / 338.5 / 341.8
+     - 22.8
    * - ``clk_core``
      - SS
      - early
-     - 264.7 / 274.2 / 281.2
-     - 276.3 / 279.9 / 282.4
-     - 17.7
+     - 264.0 / 273.0 / 281.5
+     - 275.7 / 278.9 / 281.3
+     - 17.5
    * - ``clk_core``
      - FF
      - late
-     - 209.1 / 218.6 / 226.2
-     - 218.7 / 222.5 / 224.6
-     - 17.2
+     - 209.1 / 217.9 / 227.4
+     - 218.5 / 222.0 / 224.0
+     - 18.2
    * - ``clk_core``
      - FF
      - early
-     - 182.1 / 189.7 / 195.9
-     - 190.4 / 193.7 / 195.4
-     - 13.9
+     - 182.0 / 189.1 / 196.7
+     - 190.2 / 193.2 / 194.8
+     - 14.8
    * - ``clk_ring``
      - SS
      - late
-     - 137.2 / 140.4 / 146.3
+     - 137.0 / 140.5 / 146.5
      - 
-     - 9.1
+     - 9.6
    * - ``clk_ring``
      - SS
      - early
-     - 111.4 / 113.7 / 118.0
+     - 111.2 / 113.8 / 118.2
      - 
-     - 6.6
+     - 7.0
    * - ``clk_ring``
      - FF
      - late
-     - 86.9 / 90.0 / 95.4
+     - 86.5 / 90.5 / 95.7
      - 
-     - 8.5
+     - 9.2
    * - ``clk_ring``
      - FF
      - early
-     - 75.1 / 77.5 / 81.8
+     - 74.8 / 77.8 / 82.1
      - 
-     - 6.7
+     - 7.3
 
 ``clk_core`` reaches 10,632 registers and the seven memories, and
 ``clk_ring`` 364 registers. The memories' figures depend on their typical
@@ -330,10 +332,27 @@ from the core edge, which lies 1.944 um inside the die's west edge.
      - 1.91%, 13.4 mV (*est.*), at ``lanes[0].lane_table.memory``
    * - Static IR drop, ``VSS``
      - 1.91%, 13.3 mV (*est.*), at the clock buffer ``clock_memory_1_buf``
+       (``signoff-l5``); 1.88%, 13.2 mV in ``signoff-l6``, where ``VDD``
+       is 1.91%, 13.4 mV
 
 The drop is computed with ideal supplies at the M9 straps. In the chip the
 drop of the chip's own grid down to those straps adds to the block's, so the
 block's limit of 2% is its share of the chip's budget, not the whole of it.
+
+Keep-outs inside the block
+--------------------------
+
+The memories have halos of 2.0 um with no rows in them. A soft blockage
+keeps the placer out of the 20 um channel between the two symbol banks and
+out of its south mouth (6 um), and hard blockages fill the 2.16 um gaps
+between stacked lane tables and output banks. From ``signoff-l6``'s flow
+on, every pin on a clock net above the leaves also has a trunk keep-out:
+hard placement blockages on its own row and one row either side, 0.216 um
+past the pin in x, that keep other cells' pins away from the trunk's via
+stack (2,767 blockages, 395.2 um2, 1.42% of the core). They hold from
+global routing until the signals are routed, and are then taken away
+before fill, so the final database and the views hold none of them
+(``runs/trunk-keepout.rst``).
 
 Routing over the block
 ----------------------
@@ -365,13 +384,14 @@ What was not checked
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
-* ``signoff-l5`` ends
-  ``SIGNOFF OPEN ric (not signed off): 29 passed; open: faults``, and the
-  block is not signed off yet. The layout has no router markers, and the
-  routing and DRC checks pass. Our own trunk-layer check (``check-trunk``)
-  fails on 64 shapes below M6 on 27 of the 145 clock nets above the leaves.
-  These are M5 jogs between M6 tracks and M2 and M3 hops between clock cells
-  about 1 um apart. While it fails, the sign-off ``faults`` check cannot
-  judge its trunk-layer fault, and that is what keeps the run open. Three
-  layout attempts have not closed it. The README's Open items give the
-  details.
+* ``signoff-l6`` ends ``SIGNOFF FAIL ric (not signed off)``, and the block
+  is not signed off. Our own trunk-layer check is clean there and sign-off
+  catches the trunk fault. Sign-off finds three corner-spacing shapes
+  between signals and trunks that were held while the signals routed, one
+  of them also a DRC finding, and one input slew 0.32 ps over 80 ps at the
+  buffer of ``ring_in_data[0]``, which stands 38 um from its pin. Its
+  ``rebuilt`` check failed on release 1.0's Liberty views, which are now
+  replaced. The insertion-delay table above is from this layout; the other
+  tables name their run.
+  Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
+  and its ``--release`` run ended ``SIGNOFF FAIL``.
