@@ -28,7 +28,7 @@ CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/scan_reord
 ROUTE_INPUTS := flow/route.mk flow/global_route_pre.tcl flow/clock_layers.tcl flow/trunk_keepout.tcl flow/clock_walk.tcl \
 	flow/clock_nets.tcl flow/trunk_route.tcl flow/trunk_route_call.tcl flow/trunk_hold.tcl flow/trunk_hold_pre.tcl \
 	flow/trunk_hold_post.tcl checks/trunk_layers.tcl
-FINISH_INPUTS := flow/finish.mk flow/eco_slew.tcl
+FINISH_INPUTS := flow/finish.mk flow/route_eco.tcl flow/port_slews.tcl flow/clock_walk.tcl flow/trunk_hold.tcl flow/eco_slew.tcl
 
 # Routing runs on a fixed count of threads, so that it repeats exactly
 ROUTE_CORES := 12
@@ -130,9 +130,14 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The slew ECO rewrites the finished database, DEF and netlist in place
+# The route ECO rewrites the filled database in place before the final
+# report, on the routing's fixed count of threads; a failed ECO leaves none.
+# The slew ECO then rewrites the finished database, DEF and netlist in place.
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sum
-	$(ORFS) do-finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+		|| { rm -f $(RESULTS)/6_1_fill.odb; exit 1; }
+	$(ORFS) do-6_final.sdc do-6_report elapsed
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
