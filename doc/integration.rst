@@ -9,9 +9,12 @@ signal pins are on the south and west edges. Figures here come from run
 ``signoff-l5``, one ``make signoff`` from an emptied build folder at commit
 75272c1, which built the layout and ran the sign-off on it. Its layout is the same as
 that of ``signoff-l4`` (``runs/signoff-l4.rst``), and each table names its
-run. The clock insertion table and the keep-outs come from ``signoff-l6``
-(commit 86411eb, ``runs/trunk-keepout.rst``), whose flow adds the trunk
-keep-out and trunk route. The memories have only a typical timing and power view, so every
+run. The keep-outs come from ``signoff-l6`` (commit 86411eb,
+``runs/trunk-keepout.rst``), whose flow adds the trunk keep-out and trunk
+route. The clock insertion table comes from ``l6eco`` (commit 3069b01,
+``runs/route-eco.rst``): ``signoff-l6``'s build with the route ECO added
+and the finish stage redone. That is the layout the committed views
+describe. The memories have only a typical timing and power view, so every
 figure marked *est.* rests on them and is an estimate.
 
 Views
@@ -126,6 +129,13 @@ port at 40% of the period in shift, a ``BUFx2_ASAP7_75t_R`` driver on every
 input and 4 fF on every output. The pin plan is in ``flow/plan.tcl`` and
 ``flow/pins.tcl``.
 
+Each input pin drives one input buffer. The placer leaves most of them by
+the logic they feed. The four control-ring inputs whose slew at the buffer
+went over 76 ps with that driver (``ring_in_data[0]``, ``[2]``, ``[7]`` and
+``ring_in_first``, 76.5 to 80.3 ps in ``signoff-l6``) have their buffers,
+now ``BUFx3_ASAP7_75t_L``, moved beside the pin by the route ECO
+(``flow/route_eco.tcl``). The Liberty models give each input's capacitance.
+
 The budgets count from the clock edge as it reaches the block's registers,
 not from the clock pin. The SDC takes the register nearest the mean arrival
 (midway between early and late) as the reference of each delay. At SS that
@@ -147,7 +157,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``signoff-l6`` with its own parasitics (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``l6eco`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -166,24 +176,24 @@ sinks.
      - SS
      - early
      - 264.0 / 273.0 / 281.5
-     - 275.7 / 278.9 / 281.3
+     - 275.6 / 278.9 / 281.3
      - 17.5
    * - ``clk_core``
      - FF
      - late
-     - 209.1 / 217.9 / 227.4
+     - 209.1 / 217.9 / 227.3
      - 218.5 / 222.0 / 224.0
      - 18.2
    * - ``clk_core``
      - FF
      - early
      - 182.0 / 189.1 / 196.7
-     - 190.2 / 193.2 / 194.8
+     - 190.1 / 193.2 / 194.8
      - 14.8
    * - ``clk_ring``
      - SS
      - late
-     - 137.0 / 140.5 / 146.5
+     - 137.0 / 140.6 / 146.6
      - 
      - 9.6
    * - ``clk_ring``
@@ -384,14 +394,15 @@ What was not checked
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
-* ``signoff-l6`` ends ``SIGNOFF FAIL ric (not signed off)``, and the block
-  is not signed off. Our own trunk-layer check is clean there and sign-off
-  catches the trunk fault. Sign-off finds three corner-spacing shapes
-  between signals and trunks that were held while the signals routed, one
-  of them also a DRC finding, and one input slew 0.32 ps over 80 ps at the
-  buffer of ``ring_in_data[0]``, which stands 38 um from its pin. Its
-  ``rebuilt`` check failed on release 1.0's Liberty views, which are now
-  replaced. The insertion-delay table above is from this layout; the other
-  tables name their run.
+* The block is not signed off. ``signoff-l6`` ended ``SIGNOFF FAIL ric``
+  on three corner-spacing shapes between signals and clock nets held while
+  the signals routed (one also a DRC finding), on one input slew 0.32 ps
+  over 80 ps at the buffer of ``ring_in_data[0]``, and on release 1.0's
+  views. The route ECO mends the first two. On ``signoff-l6``'s build
+  (run ``l6eco``) sign-off then failed only ``rebuilt``, because the views
+  of ``signoff-l6`` were still committed. The views from ``l6eco`` are now
+  committed, and ``rebuilt`` passes 4 of 4 on that build. A ``make
+  signoff`` from a clean checkout with the route ECO has not run, nor has
+  the release run.
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
   and its ``--release`` run ended ``SIGNOFF FAIL``.

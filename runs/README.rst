@@ -233,3 +233,28 @@ slack here is an estimate.
      - 0 router markers; 3 corner-spacing shapes against held trunks
      - 86,992
      - 12,168 (cells)
+   * - ``eco-e1``
+     - 3069b01 and its drafts
+     - route ECO on a copy of ``signoff-l6``'s filled database, trials
+       (``runs/route-eco.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 154 router markers after 2 passes, 153 of them the clock nets'
+       double-spacing rule against the rails
+     - 
+     - 
+   * - ``l6eco``
+     - 3069b01
+     - ``signoff-l6``'s build with the finish stage redone: route ECO, GDS
+       and sign-off (SIGNOFF FAIL on ``rebuilt`` alone, with the views of
+       ``signoff-l6``; rebuilt 4 of 4 at a137577; check-trunk clean;
+       ``runs/route-eco.rst``)
+     - +84.9
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,992
+     - 12,168 (cells)

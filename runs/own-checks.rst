@@ -71,6 +71,14 @@ kept.
        keep-outs taken away, 777 trunk cells unlocked
      - attempt 3's trunk route, which has no keep-out: ``no trunk keep-out
        to take away: trunk_keepout.tcl has not run``
+   * - Route ECO (``flow/route_eco.tcl``), its guards on the port slews
+       and on the router's result
+     - run ``l6eco``: 4 slow ports found, 0 router markers left
+     - the extraction's rules file missing (``RCX_RULES`` on a file that
+       does not exist), on a copy of ``signoff-l6``'s filled database:
+       ``route ECO: port_slews.tcl failed`` and no database written. The
+       router stopped after two passes in a trial (a limit set for that
+       trial only): ``route ECO: 154 router markers left``
 
 The four-state run also failed once on the real RTL before commit 9077cc2::
 
