@@ -401,8 +401,8 @@ What was not checked
   views. The route ECO mends the first two. On ``signoff-l6``'s build
   (run ``l6eco``) sign-off then failed only ``rebuilt``, because the views
   of ``signoff-l6`` were still committed. The views from ``l6eco`` are now
-  committed, and ``rebuilt`` passes 4 of 4 on that build. A ``make
-  signoff`` from a clean checkout with the route ECO has not run, nor has
-  the release run.
+  committed, and the release run on that build ended ``SIGNOFF PASS ric``
+  (``runs/route-eco.rst``). A ``make signoff`` from a clean checkout with
+  the route ECO has not run, so there is no release 1.1 yet.
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
   and its ``--release`` run ended ``SIGNOFF FAIL``.

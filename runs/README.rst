@@ -258,3 +258,15 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 86,992
      - 12,168 (cells)
+   * - ``l6eco`` release run
+     - a137577
+     - ``signoff run --release`` on ``l6eco``'s build (SIGNOFF PASS, 31
+       passed; not a release, since the layout was not built by one clean
+       ``make signoff``; ``runs/route-eco.rst``)
+     - +84.9
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,992
+     - 12,168 (cells)

@@ -161,6 +161,21 @@ Worst paths (``python3 runs/worst_paths.py`` on the run's reports)::
 The layout picture drawn by ``make picture`` on this run is byte for byte
 ``runs/signoff-l6.png``. At its scale the ECO changes nothing visible.
 
+Release run on the same build
+-----------------------------
+
+A clone of a137577 at ``/work``, beside the specification's lock, took
+``l6eco``'s build folder. ``signoff run signoff/ric.toml --release -j 8``
+there ran 33 min and ended::
+
+    SIGNOFF PASS ric: 31 passed; not applicable: frozen, antenna, levels
+
+``lock`` (2 of 2), ``rebuilt`` (4 of 4), ``routing``, ``drc``,
+``electrical``, ``faults`` (4 of 4) and ``mutants`` were among the passes.
+This is not release 1.1. The layout was not built by one ``make signoff``
+from a clean checkout, and the flow's own checks ran at 3069b01, before
+the views were committed.
+
 What this run does not show
 ---------------------------
 
@@ -170,7 +185,6 @@ What this run does not show
   repeats exactly at its fixed thread count. Session records show this for
   the stages up to the clock tree (``signoff-l5`` against ``signoff-l6``),
   but not yet for global and detailed routing.
-* The release run (``--release``) has not passed on this layout.
 * The moved buffers' input paths were not timed apart from the sign-off
   run's worst paths. On ``signoff-l6``, hold at FF from these four ports
   was 22.8 to 37.7 ps (``report_checks`` at the fast corner on that run's
