@@ -181,10 +181,13 @@ What this run does not show
 
 * It is not one ``make signoff`` from a clean checkout. Its databases up to
   detailed routing are ``signoff-l6``'s, and it ran from that run's build.
-  A clean run of the same commit reproduces them only if every stage
-  repeats exactly at its fixed thread count. Session records show this for
-  the stages up to the clock tree (``signoff-l5`` against ``signoff-l6``),
-  but not yet for global and detailed routing.
+  A clean run does not reproduce them byte for byte. The global route was
+  run again (``FLOW_VARIANT=d1``, 12 threads, HEAD's flow files) from
+  ``signoff-l6``'s clock-tree database. Its ``route.guide`` has 1,050,984
+  lines against 1,050,997, and 679 lines differ after sorting, a few nets'
+  routes. The trunk route and detailed route were not run again. Sign-off's
+  ``rebuilt`` check allows Liberty figures to agree within 1%. Whether the
+  views of a clean run stay within that is not known until it runs.
 * The moved buffers' input paths were not timed apart from the sign-off
   run's worst paths. On ``signoff-l6``, hold at FF from these four ports
   was 22.8 to 37.7 ps (``report_checks`` at the fast corner on that run's
