@@ -5,16 +5,15 @@ Integration
 227.934 x 126.630 um with two clocks, ``clk_core`` at 800 MHz for the data
 path and ``clk_ring`` at 100 MHz for the control ring, two asynchronous
 resets, eight scan chains and one supply pair fed at its M9 straps. Its
-signal pins are on the south and west edges. Figures here come from run
-``signoff-l5``, one ``make signoff`` from an emptied build folder at commit
-75272c1, which built the layout and ran the sign-off on it. Its layout is the same as
-that of ``signoff-l4`` (``runs/signoff-l4.rst``), and each table names its
-run. The keep-outs come from ``signoff-l6`` (commit 86411eb,
-``runs/trunk-keepout.rst``), whose flow adds the trunk keep-out and trunk
-route. The clock insertion table comes from ``l6eco`` (commit 3069b01,
-``runs/route-eco.rst``): ``signoff-l6``'s build with the route ECO added
-and the finish stage redone. That is the layout the committed views
-describe. The memories have only a typical timing and power view, so every
+signal pins are on the south and west edges. This is release 1.1. Figures
+here come from run ``signoff-l7``, one ``make signoff`` from an emptied
+build folder at commit 6927a3b, which built the layout that the committed
+views describe (``runs/signoff-l7.rst``), unless a table names another run.
+Tables from ``signoff-l5`` (commit 75272c1) hold figures that the later
+flow does not change: pins, chains, the supply straps and the budgets'
+reference edge, which the constraints hold. The trunk keep-outs are
+described in ``runs/trunk-keepout.rst`` and the route ECO in
+``runs/route-eco.rst``. The memories have only a typical timing and power view, so every
 figure marked *est.* rests on them and is an estimate.
 
 Views
@@ -132,7 +131,7 @@ input and 4 fF on every output. The pin plan is in ``flow/plan.tcl`` and
 Each input pin drives one input buffer. The placer leaves most of them by
 the logic they feed. The four control-ring inputs whose slew at the buffer
 went over 76 ps with that driver (``ring_in_data[0]``, ``[2]``, ``[7]`` and
-``ring_in_first``, 76.5 to 80.3 ps in ``signoff-l6``) have their buffers,
+``ring_in_first``, 76.7 to 81.4 ps in ``signoff-l7`` before the ECO) have their buffers,
 now ``BUFx3_ASAP7_75t_L``, moved beside the pin by the route ECO
 (``flow/route_eco.tcl``). The Liberty models give each input's capacitance.
 
@@ -157,7 +156,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``l6eco`` with its own parasitics (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``signoff-l7`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -169,57 +168,58 @@ sinks.
    * - ``clk_core``
      - SS
      - late
-     - 321.0 / 332.5 / 343.8
-     - 334.5 / 338.5 / 341.8
-     - 22.8
+     - 320.9 / 332.4 / 342.1
+     - 334.6 / 338.4 / 341.5
+     - 21.2
    * - ``clk_core``
      - SS
      - early
-     - 264.0 / 273.0 / 281.5
-     - 275.6 / 278.9 / 281.3
-     - 17.5
+     - 264.0 / 272.8 / 280.1
+     - 275.7 / 278.8 / 281.0
+     - 17.0
    * - ``clk_core``
      - FF
      - late
-     - 209.1 / 217.9 / 227.3
-     - 218.5 / 222.0 / 224.0
-     - 18.2
+     - 209.2 / 217.8 / 226.4
+     - 218.5 / 221.9 / 223.6
+     - 17.1
    * - ``clk_core``
      - FF
      - early
-     - 182.0 / 189.1 / 196.7
-     - 190.1 / 193.2 / 194.8
-     - 14.8
+     - 182.0 / 189.0 / 195.9
+     - 190.2 / 193.1 / 194.4
+     - 13.9
    * - ``clk_ring``
      - SS
      - late
-     - 137.0 / 140.6 / 146.6
+     - 137.1 / 140.6 / 146.8
+     - 
+     - 9.7
+   * - ``clk_ring``
+     - SS
+     - early
+     - 111.3 / 113.9 / 118.4
+     - 
+     - 7.1
+   * - ``clk_ring``
+     - FF
+     - late
+     - 86.5 / 90.5 / 96.1
      - 
      - 9.6
    * - ``clk_ring``
-     - SS
-     - early
-     - 111.2 / 113.8 / 118.2
-     - 
-     - 7.0
-   * - ``clk_ring``
-     - FF
-     - late
-     - 86.5 / 90.5 / 95.7
-     - 
-     - 9.2
-   * - ``clk_ring``
      - FF
      - early
-     - 74.8 / 77.8 / 82.1
+     - 74.8 / 77.9 / 82.3
      - 
-     - 7.3
+     - 7.5
 
 ``clk_core`` reaches 10,632 registers and the seven memories, and
 ``clk_ring`` 364 registers. The memories' figures depend on their typical
-pin loads. The registers on port paths lie within 7.9 ps of the mean arrival
-on ``clk_core`` and 2.8 ps on ``clk_ring`` at SS, and the worst clock slew
-at a register is 21.3 ps at TT (``signoff-l5``). The lane loop's clock
+pin loads. The registers on port paths lie within 8.7 ps of the mean arrival
+on ``clk_core`` and 3.8 ps on ``clk_ring`` at SS, and the worst clock slew
+at a register is 23.8 ps at TT (sign-off's ``clocks`` check in
+``signoff-l7``). The lane loop's clock
 gate is the only gated clock.
 
 Resets
@@ -289,9 +289,9 @@ Shift is ``scan_mode`` and ``scan_en`` at 1 with both clocks at 10 ns
 (``constraints/ric_shift.sdc``). The tester drives every input and samples
 every output at 40% of the shift period, 4,000 ps of 10,000 from the mean
 clock arrival at the registers, with minimum delays of 0, and it holds the
-resets steady around the shift edges. In ``signoff-l5`` shift has
-+5,185.7 ps of setup slack at SS and +31.8 ps of hold slack at SS and
-+10.5 ps at FF (*est.*, because that path ends at a lane table memory).
+resets steady around the shift edges. In ``signoff-l7`` shift has
++5,250.4 ps of setup slack at SS and +31.7 ps of hold slack at SS and
++10.6 ps at FF (*est.*, because that path ends at a lane table memory).
 
 Power
 -----
@@ -324,13 +324,13 @@ M9 straps.
 In ``flow/pdn.tcl`` the M9 straps have a 21.6 um pitch and a 6.0 um offset
 from the core edge, which lies 1.944 um inside the die's west edge.
 
-.. list-table:: Sign-off run ``signoff-l5``, sustained workload at TT
+.. list-table:: Sign-off run ``signoff-l7``, sustained workload at TT
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power
-     - 57.1 mW (*est.*), 1,016.4 nJ over 17.8 us
+     - 57.1 mW (*est.*), 1,016.3 nJ over 17.8 us
    * - of which memories
      - 28.3 mW (*est.*, from the typical views and the specification's
        per-macro figures)
@@ -341,9 +341,7 @@ from the core edge, which lies 1.944 um inside the die's west edge.
    * - Static IR drop, ``VDD``
      - 1.91%, 13.4 mV (*est.*), at ``lanes[0].lane_table.memory``
    * - Static IR drop, ``VSS``
-     - 1.91%, 13.3 mV (*est.*), at the clock buffer ``clock_memory_1_buf``
-       (``signoff-l5``); 1.88%, 13.2 mV in ``signoff-l6``, where ``VDD``
-       is 1.91%, 13.4 mV
+     - 1.88%, 13.2 mV (*est.*), at ``lanes[0].lane_table.memory``
 
 The drop is computed with ideal supplies at the M9 straps. In the chip the
 drop of the chip's own grid down to those straps adds to the block's, so the
@@ -387,22 +385,19 @@ What was not checked
 * The IR drop is static only. Neither dynamic drop nor electromigration was
   analysed.
 * The timer's slew checks leave out the SDC's 40 ps clock-path limit. The
-  clock slews were measured at the registers instead: 21.3 ps at TT in
-  ``signoff-l5``, and 24.7 ps at SS and 21.2 ps at FF with
+  clock slews were measured at the registers instead: 23.8 ps at TT in
+  sign-off's ``clocks`` check, and 26.7 ps at SS and 23.9 ps at FF with
   ``checks/clock_transition.tcl`` on the same layout and parasitics, all
-  within the 40 ps limit.
+  in ``signoff-l7`` and within the 40 ps limit.
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
-* The block is not signed off. ``signoff-l6`` ended ``SIGNOFF FAIL ric``
-  on three corner-spacing shapes between signals and clock nets held while
-  the signals routed (one also a DRC finding), on one input slew 0.32 ps
-  over 80 ps at the buffer of ``ring_in_data[0]``, and on release 1.0's
-  views. The route ECO mends the first two. On ``signoff-l6``'s build
-  (run ``l6eco``) sign-off then failed only ``rebuilt``, because the views
-  of ``signoff-l6`` were still committed. The views from ``l6eco`` are now
-  committed, and the release run on that build ended ``SIGNOFF PASS ric``
-  (``runs/route-eco.rst``). A ``make signoff`` from a clean checkout with
-  the route ECO has not run, so there is no release 1.1 yet.
+* Release 1.1 is signed off on ``signoff-l7``'s layout (``SIGNOFF PASS
+  ric`` under ``--release``). The views describe that layout only: the
+  flow does not repeat its layout from the global route on, so a new
+  ``make signoff`` from an emptied build folder makes a slightly different
+  block, whose views can differ from these by more than 1% in some
+  entries, as ``l6eco``'s did against ``signoff-l7``'s (136 entries of the
+  SS model).
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
   and its ``--release`` run ended ``SIGNOFF FAIL``.

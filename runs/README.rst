@@ -270,3 +270,28 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 86,992
      - 12,168 (cells)
+   * - ``signoff-l7``
+     - 6927a3b
+     - GDS and sign-off, one ``make signoff SIGNOFF_FLAGS=--record`` from
+       an emptied build folder (SIGNOFF FAIL on ``rebuilt`` alone, with
+       ``l6eco``'s views; check-trunk clean; its views committed at
+       869371b; ``runs/signoff-l7.rst``)
+     - +87.9
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,992
+     - 12,168 (cells)
+   * - ``signoff-l7`` repeat and release run
+     - 00b76e4
+     - a second ``make signoff`` on ``signoff-l7``'s build (no stage
+       redone), and ``signoff run --release`` beside it: release 1.1
+       (``runs/signoff-l7.rst``)
+     - +87.9
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,992
+     - 12,168 (cells)
