@@ -261,6 +261,38 @@ clock-insertion:
 		CHECK_SPEF=$(abspath $(INSERTION_RUN)/parasitics/FF.spef) \
 		CHECK_SDC=$(CURDIR)/constraints/ric_func.sdc SIGNOFF_ROLE=fast
 
+# Trial of the global-route stage from this build's clock-tree database, in a
+# folder of its own under build/grt-trials, with the database saved after
+# every step (flow/grt_trial.tcl). It runs on the stage's thread count.
+# GRT_TRIAL names the trial, GRT_TRIAL_STA_THREADS puts the timer on that many
+# threads, and GRT_TRIAL_WRAP prefixes the command (setarch -R, for one).
+# GRT_TRIAL_SCRIPT=flow/grt_step_trial.tcl runs repair_design alone from the
+# database named by GRT_TRIAL_FROM, after the pin access if
+# GRT_TRIAL_PIN_ACCESS=1. GRT_TRIAL_ONE_THREAD names the commands that run on
+# one thread, in either script. Not part of the flow; several trials may
+# run side by side.
+GRT_TRIAL ?= trial
+GRT_TRIAL_SCRIPT ?= flow/grt_trial.tcl
+GRT_TRIAL_FROM ?= $(RESULTS)/4_cts.odb
+GRT_TRIAL_STA_THREADS ?=
+GRT_TRIAL_ONE_THREAD ?=
+GRT_TRIAL_PIN_ACCESS ?= 0
+GRT_TRIAL_WRAP ?=
+GRT_TRIAL_HOME = $(CURDIR)/build/grt-trials/$(GRT_TRIAL)
+.PHONY: grt-trial
+grt-trial:
+	test -f $(GRT_TRIAL_FROM) -a -f $(RESULTS)/4_cts.sdc || { echo "grt-trial: no $(GRT_TRIAL_FROM); run make cts first"; exit 1; }
+	rm -rf $(GRT_TRIAL_HOME)
+	mkdir -p $(GRT_TRIAL_HOME)/results/asap7/ric/$(FLOW_VARIANT)
+	cp $(GRT_TRIAL_FROM) $(GRT_TRIAL_HOME)/results/asap7/ric/$(FLOW_VARIANT)/4_cts.odb
+	cp $(RESULTS)/4_cts.sdc $(GRT_TRIAL_HOME)/results/asap7/ric/$(FLOW_VARIANT)/
+	$(GRT_TRIAL_WRAP) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/design.mk \
+		WORK_HOME=$(GRT_TRIAL_HOME) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+		NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath $(GRT_TRIAL_SCRIPT)) RUN_LOG_NAME_STEM=5_1_grt \
+		GRT_TRIAL_DIR=$(GRT_TRIAL_HOME)/steps GRT_TRIAL_STA_THREADS='$(GRT_TRIAL_STA_THREADS)' \
+		GRT_TRIAL_ONE_THREAD='$(GRT_TRIAL_ONE_THREAD)' GRT_TRIAL_PIN_ACCESS=$(GRT_TRIAL_PIN_ACCESS)
+	grep -q "repair_design" $(GRT_TRIAL_HOME)/steps/steps.txt
+
 # Layout picture of the finished block for the README. The clock nets above
 # the leaves are listed from the database first, because the DEF marks the
 # leaf nets as clock nets too.
