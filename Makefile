@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/config.mk flow/layer_rc.tcl flow/plan.tc
 	flow/floorplan_checks.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/flow_checks.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/scan_reorder.tcl constraints/ric_flow.sdc
-ROUTE_INPUTS := flow/route.mk flow/global_route_pre.tcl flow/clock_layers.tcl flow/trunk_keepout.tcl flow/clock_walk.tcl \
+ROUTE_INPUTS := flow/route.mk flow/pin_access.tcl flow/global_route.tcl flow/clock_layers.tcl flow/trunk_keepout.tcl flow/clock_walk.tcl \
 	flow/clock_nets.tcl flow/trunk_route.tcl flow/trunk_route_call.tcl flow/trunk_hold.tcl flow/trunk_hold_pre.tcl \
 	flow/trunk_hold_post.tcl checks/trunk_layers.tcl
 FINISH_INPUTS := flow/finish.mk flow/route_eco.tcl flow/port_slews.tcl flow/clock_walk.tcl flow/trunk_hold.tcl flow/eco_slew.tcl
@@ -120,10 +120,25 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sum
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
+# The global-route stage is the project's own, in two sessions: the trunk
+# keep-out and the router's pin access (pin_access.tcl), then the global
+# route and its repair (global_route.tcl), since with the pin access in the
+# same session the repair did not repeat (runs/repeat-grt.rst). Each session
+# runs on the routing's thread count, its log ends with its time as the
+# flow's own stages' logs do, and the digests of both databases are printed.
 # The clock nets above the leaves are then routed alone and written back
 # into the global route's database; a failed trunk route leaves none.
+LOG_DIR := $(WORK_HOME)/logs/asap7/ric/$(FLOW_VARIANT)
+TIMED = /usr/bin/time -a -o $(LOG_DIR)/$(1).log -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(1) OR_ARGS='-metrics $(LOG_DIR)/$(1).json'
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
+	rm -f $@ $(RESULTS)/5_1_pin_access.odb
+	mkdir -p $(LOG_DIR)
+	$(call TIMED,5_1_pin_access,pin_access.tcl)
+	$(call TIMED,5_1_grt,global_route.tcl)
+	test -f $@
+	python3 $(FLOW_HOME)/util/genElapsedTime.py --match 5_1_pin_access -d $(LOG_DIR)
+	python3 $(FLOW_HOME)/util/genElapsedTime.py --match 5_1_grt -d $(LOG_DIR)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk \
 		|| { rm -f $@; exit 1; }
 
@@ -263,14 +278,14 @@ clock-insertion:
 
 # Trial of the global-route stage from this build's clock-tree database, in a
 # folder of its own under build/grt-trials, with the database saved after
-# every step (flow/grt_trial.tcl). It runs on the stage's thread count.
-# GRT_TRIAL names the trial, GRT_TRIAL_STA_THREADS puts the timer on that many
-# threads, and GRT_TRIAL_WRAP prefixes the command (setarch -R, for one).
+# every step of both sessions (flow/grt_trial.tcl). It runs on the stage's
+# thread count. GRT_TRIAL names the trial, GRT_TRIAL_STA_THREADS puts the
+# timer on that many threads, GRT_TRIAL_ONE_THREAD names commands that run on
+# one thread, and GRT_TRIAL_WRAP prefixes the command (setarch -R, for one).
 # GRT_TRIAL_SCRIPT=flow/grt_step_trial.tcl runs repair_design alone from the
 # database named by GRT_TRIAL_FROM, after the pin access if
-# GRT_TRIAL_PIN_ACCESS=1. GRT_TRIAL_ONE_THREAD names the commands that run on
-# one thread, in either script. Not part of the flow; several trials may
-# run side by side.
+# GRT_TRIAL_PIN_ACCESS=1. Not part of the flow; several trials may run side
+# by side.
 GRT_TRIAL ?= trial
 GRT_TRIAL_SCRIPT ?= flow/grt_trial.tcl
 GRT_TRIAL_FROM ?= $(RESULTS)/4_cts.odb
@@ -279,6 +294,11 @@ GRT_TRIAL_ONE_THREAD ?=
 GRT_TRIAL_PIN_ACCESS ?= 0
 GRT_TRIAL_WRAP ?=
 GRT_TRIAL_HOME = $(CURDIR)/build/grt-trials/$(GRT_TRIAL)
+GRT_TRIAL_RUN = $(GRT_TRIAL_WRAP) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/design.mk \
+	WORK_HOME=$(GRT_TRIAL_HOME) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath $(GRT_TRIAL_SCRIPT)) GRT_TRIAL_DIR=$(GRT_TRIAL_HOME)/steps \
+	GRT_TRIAL_STA_THREADS='$(GRT_TRIAL_STA_THREADS)' GRT_TRIAL_ONE_THREAD='$(GRT_TRIAL_ONE_THREAD)' \
+	GRT_TRIAL_PIN_ACCESS=$(GRT_TRIAL_PIN_ACCESS)
 .PHONY: grt-trial
 grt-trial:
 	test -f $(GRT_TRIAL_FROM) -a -f $(RESULTS)/4_cts.sdc || { echo "grt-trial: no $(GRT_TRIAL_FROM); run make cts first"; exit 1; }
@@ -286,12 +306,15 @@ grt-trial:
 	mkdir -p $(GRT_TRIAL_HOME)/results/asap7/ric/$(FLOW_VARIANT)
 	cp $(GRT_TRIAL_FROM) $(GRT_TRIAL_HOME)/results/asap7/ric/$(FLOW_VARIANT)/4_cts.odb
 	cp $(RESULTS)/4_cts.sdc $(GRT_TRIAL_HOME)/results/asap7/ric/$(FLOW_VARIANT)/
-	$(GRT_TRIAL_WRAP) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/design.mk \
-		WORK_HOME=$(GRT_TRIAL_HOME) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-		NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath $(GRT_TRIAL_SCRIPT)) RUN_LOG_NAME_STEM=5_1_grt \
-		GRT_TRIAL_DIR=$(GRT_TRIAL_HOME)/steps GRT_TRIAL_STA_THREADS='$(GRT_TRIAL_STA_THREADS)' \
-		GRT_TRIAL_ONE_THREAD='$(GRT_TRIAL_ONE_THREAD)' GRT_TRIAL_PIN_ACCESS=$(GRT_TRIAL_PIN_ACCESS)
-	grep -q "repair_design" $(GRT_TRIAL_HOME)/steps/steps.txt
+	if [ $(notdir $(GRT_TRIAL_SCRIPT)) = grt_trial.tcl ]; then \
+		$(GRT_TRIAL_RUN) RUN_LOG_NAME_STEM=5_1_pin_access GRT_TRIAL_SESSION=$(CURDIR)/flow/pin_access.tcl \
+			GRT_TRIAL_OUTPUT=5_1_pin_access.odb && \
+		$(GRT_TRIAL_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_TRIAL_SESSION=$(CURDIR)/flow/global_route.tcl \
+			GRT_TRIAL_OUTPUT=5_1_grt.odb && \
+		grep -q "output 5_1_grt.odb" $(GRT_TRIAL_HOME)/steps/steps.txt; \
+	else \
+		$(GRT_TRIAL_RUN) RUN_LOG_NAME_STEM=5_1_grt && grep -q "repair_design" $(GRT_TRIAL_HOME)/steps/steps.txt; \
+	fi
 
 # Layout picture of the finished block for the README. The clock nets above
 # the leaves are listed from the database first, because the DEF marks the

@@ -4,7 +4,7 @@
 # GRT_TRIAL_FROM=<that database>`; not part of the flow.
 #
 # The stage's settings that the database does not hold are made again as
-# global_route.tcl and global_route_pre.tcl make them: the clock nets' layers
+# the stage (global_route.tcl) makes them: the clock nets' layers
 # and the layer adjustment (clock_layers.tcl), the global route itself, the
 # padding, the propagated clocks, the parasitics from the global route and the
 # barred cells. The keep-out and the pin access are in the database already.

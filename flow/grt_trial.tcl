@@ -1,11 +1,15 @@
-# Trial of the global-route stage (the flow's own global_route.tcl, unchanged)
+# Trial of one session of the global-route stage (the flow's own
+# pin_access.tcl or global_route.tcl, named by GRT_TRIAL_SESSION, unchanged)
 # with the database saved after each step that can change it, for the search
 # of the step whose output differs between two runs from one clock-tree
-# database. Run by `make grt-trial`; not part of the flow.
+# database. Run by `make grt-trial`; not part of the flow. While the stage
+# was one session (the flow scripts' global_route.tcl with a hook, until
+# commit b288fbc), this script sourced that.
 #
 # Each saved database is named after its step and call, and its digest (the
 # first 20 hex digits of its SHA-1, as the flow's stage logs print them) and
-# time go to the log and to steps.txt in the trial's folder:
+# time go to the log and to steps.txt in the trial's folder, where the
+# second session's steps follow the first's:
 #   grt-trial step <n> <command> <seconds> <digest> sta=<threads> ord=<threads>
 #
 # GRT_TRIAL_STA_THREADS, when set, puts the timer (and with it the repair
@@ -16,9 +20,14 @@
 # to NUM_CORES after it.
 
 set ::grt_trial_dir $::env(GRT_TRIAL_DIR)
-set ::grt_trial_step 0
 file mkdir $::grt_trial_dir
-set ::grt_trial_steps [open [file join $::grt_trial_dir steps.txt] w]
+set ::grt_trial_step 0
+if {[file exists [file join $::grt_trial_dir steps.txt]]} {
+  set stream [open [file join $::grt_trial_dir steps.txt]]
+  set ::grt_trial_step [regexp -all -line {^grt-trial step} [read $stream]]
+  close $stream
+}
+set ::grt_trial_steps [open [file join $::grt_trial_dir steps.txt] a]
 
 if {[info exists ::env(GRT_TRIAL_STA_THREADS)] && $::env(GRT_TRIAL_STA_THREADS) ne ""} {
   sta::set_thread_count $::env(GRT_TRIAL_STA_THREADS)
@@ -60,9 +69,10 @@ foreach command {read_db pin_access global_route repair_design repair_timing det
   trace add execution $command leave grt_trial_leave
 }
 
-source $::env(SCRIPTS_DIR)/global_route.tcl
+source $::env(GRT_TRIAL_SESSION)
 
-set digest [string range [lindex [exec sha1sum $::env(RESULTS_DIR)/5_1_grt.odb] 0] 0 19]
-puts $::grt_trial_steps "grt-trial stage 5_1_grt $digest"
-puts "grt-trial stage 5_1_grt $digest"
+set output [file join $::env(RESULTS_DIR) $::env(GRT_TRIAL_OUTPUT)]
+set digest [string range [lindex [exec sha1sum $output] 0] 0 19]
+puts $::grt_trial_steps "grt-trial output $::env(GRT_TRIAL_OUTPUT) $digest"
+puts "grt-trial output $::env(GRT_TRIAL_OUTPUT) $digest"
 close $::grt_trial_steps

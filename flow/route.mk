@@ -1,8 +1,7 @@
 # Global and detailed routing
 
-# Clock nets above the leaves on the grade's trunk layers, and the keep-out
-# round their pins
-export PRE_GLOBAL_ROUTE_TCL = $(RIC_FLOW)/global_route_pre.tcl
+# The global-route stage is the project's own (pin_access.tcl, then
+# global_route.tcl, run by the project's Makefile), so it has no hook here.
 
 # The clock nets above the leaves are routed alone after global routing
 # (trunk_route.tcl, run by the project's Makefile), and held while the
