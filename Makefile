@@ -30,7 +30,14 @@ ROUTE_INPUTS := flow/route.mk flow/pin_access.tcl flow/global_route.tcl flow/clo
 	flow/trunk_hold_post.tcl checks/trunk_layers.tcl
 FINISH_INPUTS := flow/finish.mk flow/route_eco.tcl flow/port_slews.tcl flow/clock_walk.tcl flow/trunk_hold.tcl flow/eco_slew.tcl
 
-# Routing runs on a fixed count of threads, so that it repeats exactly
+# Routing runs on a fixed count of threads, so that it repeats exactly.
+# Known to repeat (runs/repeat-grt.rst): every stage up to the clock tree on
+# the flow's 4 threads (one 4_1_cts digest in every clean run, on more than
+# one machine); the global-route stage's two sessions on 12 threads (three
+# runs alike on this machine); the trunk route on 12 threads (two runs
+# alike on this machine). The detailed route, fill, route ECO, final report,
+# slew ECO and GDS are not yet shown to repeat. No stage was tried on
+# another thread count, so none is known to repeat on one.
 ROUTE_CORES := 12
 
 .PHONY: all ci signoff check-trunk check-clock-transition lockstep ci-function synth floorplan place detail-place cts grt route final gds handoff check-floorplan check-outline check-slvt check-aging reset-x scan-shift timing early model bench clean FORCE
@@ -155,8 +162,11 @@ $(RESULTS)/6_final.odb: $(STAMPS)/finish.sum
 	$(ORFS) do-6_final.sdc do-6_report elapsed
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco
 
+# The GDS digest leaves out the writer's dates, so that two runs' layouts
+# can be compared (flow/gds_digest.py)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+	python3 flow/gds_digest.py $@
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -22,40 +22,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
-set ::grt_trial_dir $::env(GRT_TRIAL_DIR)
-set ::grt_trial_step 0
-file mkdir $::grt_trial_dir
-set ::grt_trial_steps [open [file join $::grt_trial_dir steps.txt] w]
-set ::grt_trial_one [expr {[info exists ::env(GRT_TRIAL_ONE_THREAD)] ? $::env(GRT_TRIAL_ONE_THREAD) : ""}]
-
-proc grt_trial_enter {command op} {
-  if {[lindex $command 0] in $::grt_trial_one} {
-    set_thread_count 1
-  }
-  set ::grt_trial_start [clock milliseconds]
-}
-
-proc grt_trial_leave {command code result op} {
-  set seconds [expr {([clock milliseconds] - $::grt_trial_start) / 1000.0}]
-  set threads [format "sta=%d ord=%d" [sta::thread_count] [ord::thread_count]]
-  if {[lindex $command 0] in $::grt_trial_one} {
-    set_thread_count $::env(NUM_CORES)
-  }
-  incr ::grt_trial_step
-  set name [lindex $command 0]
-  set file [file join $::grt_trial_dir [format "%02d_%s.odb" $::grt_trial_step $name]]
-  write_db $file
-  set digest [string range [lindex [exec sha1sum $file] 0] 0 19]
-  set line [format "grt-trial step %02d %s %.1f %s %s" $::grt_trial_step $name $seconds $digest $threads]
-  puts $line
-  puts $::grt_trial_steps $line
-  flush $::grt_trial_steps
-}
-
-foreach command {pin_access global_route repair_design} {
-  trace add execution $command enter grt_trial_enter
-  trace add execution $command leave grt_trial_leave
-}
+source [file join [file dirname [info script]] grt_trial_trace.tcl]
+grt_trial_trace {pin_access global_route repair_design}
 
 source [file join [file dirname [info script]] clock_layers.tcl]
 if {[info exists ::env(GRT_TRIAL_PIN_ACCESS)] && $::env(GRT_TRIAL_PIN_ACCESS)} {

@@ -19,55 +19,13 @@
 # the thread count of the whole tool goes to 1 for each such command and back
 # to NUM_CORES after it.
 
-set ::grt_trial_dir $::env(GRT_TRIAL_DIR)
-file mkdir $::grt_trial_dir
-set ::grt_trial_step 0
-if {[file exists [file join $::grt_trial_dir steps.txt]]} {
-  set stream [open [file join $::grt_trial_dir steps.txt]]
-  set ::grt_trial_step [regexp -all -line {^grt-trial step} [read $stream]]
-  close $stream
-}
-set ::grt_trial_steps [open [file join $::grt_trial_dir steps.txt] a]
+source [file join [file dirname [info script]] grt_trial_trace.tcl]
 
 if {[info exists ::env(GRT_TRIAL_STA_THREADS)] && $::env(GRT_TRIAL_STA_THREADS) ne ""} {
   sta::set_thread_count $::env(GRT_TRIAL_STA_THREADS)
 }
 
-set ::grt_trial_one [expr {[info exists ::env(GRT_TRIAL_ONE_THREAD)] ? $::env(GRT_TRIAL_ONE_THREAD) : ""}]
-
-proc grt_trial_enter {command op} {
-  if {[lindex $command 0] in $::grt_trial_one} {
-    set_thread_count 1
-  }
-  set ::grt_trial_start [clock milliseconds]
-}
-
-proc grt_trial_leave {command code result op} {
-  set seconds [expr {([clock milliseconds] - $::grt_trial_start) / 1000.0}]
-  set threads [format "sta=%d ord=%d" [sta::thread_count] [ord::thread_count]]
-  if {[lindex $command 0] in $::grt_trial_one} {
-    set_thread_count $::env(NUM_CORES)
-  }
-  incr ::grt_trial_step
-  set name [lindex $command 0]
-  if {[lsearch -exact $command -start_incremental] >= 0} {
-    append name _start
-  } elseif {[lsearch -exact $command -end_incremental] >= 0} {
-    append name _end
-  }
-  set file [file join $::grt_trial_dir [format "%02d_%s.odb" $::grt_trial_step $name]]
-  write_db $file
-  set digest [string range [lindex [exec sha1sum $file] 0] 0 19]
-  set line [format "grt-trial step %02d %s %.1f %s %s" $::grt_trial_step $name $seconds $digest $threads]
-  puts $line
-  puts $::grt_trial_steps $line
-  flush $::grt_trial_steps
-}
-
-foreach command {read_db pin_access global_route repair_design repair_timing detailed_placement} {
-  trace add execution $command enter grt_trial_enter
-  trace add execution $command leave grt_trial_leave
-}
+grt_trial_trace {read_db pin_access global_route repair_design repair_timing detailed_placement}
 
 source $::env(GRT_TRIAL_SESSION)
 

@@ -295,3 +295,30 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 86,992
      - 12,168 (cells)
+   * - ``repeat-grt`` trials (``base``, ``aslr``, ``sta1``, ``both``,
+       ``one``, ``oneaslr``, ``stpa1``, ``rd12``, ``rd1``, ``pa12``,
+       ``pa1``)
+     - b288fbc, from b7b826e's clock tree
+     - global-route stage or ``repair_design`` alone, twice each: the
+       stage's ``repair_design`` differs in every run with the pin access
+       in its session, and repeats without it (``runs/repeat-grt.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``split-a``, ``split-b``, ``make grt``
+     - accdbde
+     - global-route stage in two sessions, three runs, and the trunk route
+       twice: one digest each (655a04fca0481b845d0d, then
+       0071ad6d6a748cd54b79; trunk route clean, 0 router markers)
+       (``runs/repeat-grt.rst``)
+     - 
+     - 
+     - 83 hold buffers at global routing
+     - 
+     - 
+     - 
+     - 
