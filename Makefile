@@ -34,9 +34,9 @@ FINISH_INPUTS := flow/finish.mk flow/route_eco.tcl flow/port_slews.tcl flow/cloc
 # Known to repeat (runs/repeat-grt.rst): every stage up to the clock tree on
 # the flow's 4 threads (one 4_1_cts digest in every clean run, on more than
 # one machine); the global-route stage's two sessions on 12 threads (three
-# runs alike on this machine); the trunk route on 12 threads (two runs
-# alike on this machine). The detailed route, fill, route ECO, final report,
-# slew ECO and GDS are not yet shown to repeat. No stage was tried on
+# runs alike on this machine); the trunk route and the detailed route on
+# 12 threads (two runs each alike on this machine). The fill, route ECO,
+# final report, slew ECO and GDS are not yet shown to repeat. No stage was tried on
 # another thread count, so none is known to repeat on one.
 ROUTE_CORES := 12
 

@@ -311,14 +311,14 @@ slack here is an estimate.
      - 
    * - ``split-a``, ``split-b``, ``make grt``
      - accdbde
-     - global-route stage in two sessions, three runs, and the trunk route
-       twice: one digest each (655a04fca0481b845d0d, then
-       0071ad6d6a748cd54b79; trunk route clean, 0 router markers)
-       (``runs/repeat-grt.rst``)
+     - global-route stage in two sessions, three runs, then the trunk route
+       and the detailed route twice each: one digest each
+       (655a04fca0481b845d0d, 0071ad6d6a748cd54b79, 20bdfd057256444a68f5;
+       0 router markers) (``runs/repeat-grt.rst``)
      - 
      - 
      - 83 hold buffers at global routing
      - 
-     - 
+     - 0 router markers (detailed route 23,841 to 0 in 8 passes)
      - 
      - 

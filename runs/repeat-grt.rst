@@ -211,6 +211,19 @@ NUM_CORES=12 run RUN_SCRIPT=flow/trunk_route.tcl``), and wrote
 but for times and memory. So the trunk route repeats on 12 threads, in two
 runs.
 
+5. The detailed route
+---------------------
+
+The detailed route (the flow scripts' stage with the trunk hold, 12
+threads) ran twice from the trunk-routed database 0071ad6d6a748cd54b79:
+``make route`` on the build, then alone in ``split-a``'s trial folder with
+the flow's command (``make -C $FLOW_HOME ... NUM_CORES=12 do-5_2_route``).
+Both wrote 20bdfd057256444a68f5, with router markers by pass of 23,841,
+2,730, 1,726, 40, 8, 7, 7 and 0 (``signoff-l7``: 23,473, 2,918, 1,912,
+37, 11, 7, 7, 0). They took 27:58 and 28:23 at 28.2 and 27.9 GB
+(``signoff-l7``: 51:49, 29.0 GB). The fill after the first wrote
+c7d40c1c3764b76b5c12 in 17 s; it was not run twice.
+
 Variants by step
 ----------------
 
@@ -288,12 +301,12 @@ What was not checked
   global router or the repair reads, and why it varies. It is in the tool,
   not in our scripts, and the flow now keeps it out of the session that
   repairs.
-* The detailed route, fill, route ECO, final report, slew ECO and GDS were
-  not yet run twice from one input on the fixed flow. Runs A and B of the
+* The fill, route ECO, final report, slew ECO and GDS were not yet run
+  twice from one input on the fixed flow. Runs A and B of the
   next release compare the digests of every stage, the GDS by
   ``flow/gds_digest.py``, since the GDS writer stamps the time.
 * No stage was run on another thread count or on another machine with the
-  fixed flow; the global-route stage and the trunk route are shown to
-  repeat on 12 threads on this machine only.
+  fixed flow; the global-route stage, the trunk route and the detailed
+  route are shown to repeat on 12 threads on this machine only.
 * The new layout's timing, routing and sign-off figures: the first full
   run of the fixed flow is run A.
