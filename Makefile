@@ -40,7 +40,7 @@ FINISH_INPUTS := flow/finish.mk flow/route_eco.tcl flow/port_slews.tcl flow/cloc
 # another thread count, so none is known to repeat on one.
 ROUTE_CORES := 12
 
-.PHONY: all ci signoff check-trunk check-clock-transition lockstep ci-function synth floorplan place detail-place cts grt route final gds handoff check-floorplan check-outline check-slvt check-aging reset-x scan-shift timing early model bench clean FORCE
+.PHONY: all ci signoff check-trunk clock-spacing check-clock-transition lockstep ci-function synth floorplan place detail-place cts grt route final gds handoff check-floorplan check-outline check-slvt check-aging reset-x scan-shift timing early model bench clean FORCE
 all: place
 
 # What every landing must pass
@@ -184,7 +184,7 @@ gds: $(RESULTS)/6_final.gds
 SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	for target in handoff check-outline reset-x scan-shift lockstep check-trunk; do \
+	for target in handoff check-outline reset-x scan-shift lockstep check-trunk clock-spacing; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) check-slvt check-aging CHECK_DESIGN=$(RESULTS)/6_final.odb || status=1; \
@@ -251,6 +251,12 @@ lockstep: $(RESULTS)/6_final.odb
 check-trunk: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/trunk_layers.tcl RUN_LOG_NAME_STEM=check_trunk \
 		CHECK_DESIGN=$(RESULTS)/6_final.odb
+
+# Clock wiring closer than its non-default spacing rule, by layer and
+# neighbour; fails on any such wiring on M3 or above
+clock-spacing: $(RESULTS)/6_final.odb
+	CHECK_DESIGN=$(abspath $(or $(CHECK_DESIGN),$(RESULTS)/6_final.odb)) \
+		openroad -python -no_splash -exit checks/clock_spacing.py
 
 reset-x:
 	python3 tb/reset_x/run.py --out build/reset_x

@@ -79,6 +79,18 @@ kept.
        ``route ECO: port_slews.tcl failed`` and no database written. The
        router stopped after two passes in a trial (a limit set for that
        trial only): ``route ECO: 154 router markers left``
+   * - Clock spacing (``checks/clock_spacing.py``)
+     - the main build's filled database after the route ECO at 8f0ce93
+       (the split global route's build): 38 nets with the rule, closer than
+       it only on M1 (360 pairs to the rails, 3 to cell obstructions) and
+       M2 (338 to the rails), ``CLOCK SPACING: PASS``; 27 s
+     - a copy of the same build's routed database (before the route ECO)
+       with the rules' M5 spacing raised from 0.048 to 1 um: ``CLOCK
+       SPACING: FAIL, 6008 pairs of clock wiring closer than the rule on M3
+       or above`` (1,354 to the rails, 63 to the same net, 4,591 to
+       signals); a database that does not exist: ``FAIL, CHECK_DESIGN ...
+       cannot be read``; the first draft stopped on a wrong call and
+       failed with ``the report stopped: TypeError ...``
 
 The four-state run also failed once on the real RTL before commit 9077cc2::
 
