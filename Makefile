@@ -31,13 +31,15 @@ ROUTE_INPUTS := flow/route.mk flow/pin_access.tcl flow/global_route.tcl flow/clo
 FINISH_INPUTS := flow/finish.mk flow/route_eco.tcl flow/port_slews.tcl flow/clock_walk.tcl flow/trunk_hold.tcl flow/eco_slew.tcl
 
 # Routing runs on a fixed count of threads, so that it repeats exactly.
-# Known to repeat (runs/repeat-grt.rst): every stage up to the clock tree on
-# the flow's 4 threads (one 4_1_cts digest in every clean run, on more than
-# one machine); the global-route stage's two sessions on 12 threads (three
-# runs alike on this machine); the trunk route and the detailed route on
-# 12 threads (two runs each alike on this machine). The fill, route ECO,
-# final report, slew ECO and GDS are not yet shown to repeat. No stage was tried on
-# another thread count, so none is known to repeat on one.
+# Known to repeat: every stage up to the clock tree on the flow's 4 threads
+# (one 4_1_cts digest in every clean run, on more than one machine); the
+# global-route stage's two sessions, the trunk route and the detailed route
+# on 12 threads (runs/repeat-grt.rst, and signoff-l8); the filler cells on
+# 12, the density fill on 4, the route ECO on 12, the final report, slew ECO
+# and GDS on 4, with the views (signoff-l8 against a second build of one
+# commit, runs/signoff-l8.rst).
+# From the global route on, that is on this machine only. No stage was
+# tried on another thread count, so none is known to repeat on one.
 ROUTE_CORES := 12
 
 .PHONY: all ci signoff check-trunk clock-spacing check-clock-transition lockstep ci-function synth floorplan place detail-place cts grt route final gds handoff check-floorplan check-outline check-slvt check-aging reset-x scan-shift timing early model bench clean FORCE

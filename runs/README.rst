@@ -322,3 +322,30 @@ slack here is an estimate.
      - 0 router markers (detailed route 23,841 to 0 in 8 passes)
      - 
      - 
+   * - ``finish-m``
+     - 8f0ce93
+     - ``make signoff`` on the build of the ``split`` and ``route`` trials:
+       finish stage only (fill, route ECO, final report, slew ECO, GDS),
+       views, own checks and sign-off (SIGNOFF FAIL on ``rebuilt`` alone,
+       against release 1.1's views; ``runs/signoff-l8.rst``)
+     - +89.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 87,010
+     - 12,171 (cells)
+   * - ``signoff-l8`` (run A)
+     - 8f0ce93
+     - GDS and sign-off, one ``make signoff SIGNOFF_FLAGS=--record`` from
+       an emptied build folder, 2 h 29 min (SIGNOFF FAIL on ``rebuilt``
+       alone, against release 1.1's views; every digest equal to
+       ``finish-m``'s and the trials'; its views committed at bf52d40;
+       ``runs/signoff-l8.rst``)
+     - +89.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 87,010
+     - 12,171 (cells)
