@@ -5,10 +5,13 @@ Integration
 227.934 x 126.630 um with two clocks, ``clk_core`` at 800 MHz for the data
 path and ``clk_ring`` at 100 MHz for the control ring, two asynchronous
 resets, eight scan chains and one supply pair fed at its M9 straps. Its
-signal pins are on the south and west edges. This is release 1.1. Figures
-here come from run ``signoff-l7``, one ``make signoff`` from an emptied
-build folder at commit 6927a3b, which built the layout that the committed
-views describe (``runs/signoff-l7.rst``), unless a table names another run.
+signal pins are on the south and west edges. Figures here come from run
+``signoff-l8``, one ``make signoff`` from an emptied build folder at commit
+8f0ce93, which built the layout that the committed views describe
+(``runs/signoff-l8.rst``), unless a table names another run. The flow now
+repeats: a second build of that commit gave the same databases, GDS and
+views. This layout is to be release 1.2 once a second clean run has
+matched it and signed it off (What was not checked).
 Tables from ``signoff-l5`` (commit 75272c1) hold figures that the later
 flow does not change: pins, chains, the supply straps and the budgets'
 reference edge, which the constraints hold. The trunk keep-outs are
@@ -131,7 +134,7 @@ input and 4 fF on every output. The pin plan is in ``flow/plan.tcl`` and
 Each input pin drives one input buffer. The placer leaves most of them by
 the logic they feed. The four control-ring inputs whose slew at the buffer
 went over 76 ps with that driver (``ring_in_data[0]``, ``[2]``, ``[7]`` and
-``ring_in_first``, 76.7 to 81.4 ps in ``signoff-l7`` before the ECO) have their buffers,
+``ring_in_first``, 76.3 to 80.8 ps in ``signoff-l8`` before the ECO) have their buffers,
 now ``BUFx3_ASAP7_75t_L``, moved beside the pin by the route ECO
 (``flow/route_eco.tcl``). The Liberty models give each input's capacitance.
 
@@ -156,7 +159,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``signoff-l7`` with its own parasitics (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``signoff-l8`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -168,58 +171,58 @@ sinks.
    * - ``clk_core``
      - SS
      - late
-     - 320.9 / 332.4 / 342.1
-     - 334.6 / 338.4 / 341.5
-     - 21.2
+     - 320.4 / 331.1 / 341.5
+     - 333.9 / 337.4 / 341.0
+     - 21.1
    * - ``clk_core``
      - SS
      - early
-     - 264.0 / 272.8 / 280.1
-     - 275.7 / 278.8 / 281.0
-     - 17.0
+     - 263.5 / 271.7 / 279.1
+     - 275.1 / 277.9 / 280.6
+     - 17.1
    * - ``clk_core``
      - FF
      - late
-     - 209.2 / 217.8 / 226.4
-     - 218.5 / 221.9 / 223.6
+     - 208.9 / 217.0 / 226.0
+     - 218.1 / 221.3 / 223.5
      - 17.1
    * - ``clk_core``
      - FF
      - early
-     - 182.0 / 189.0 / 195.9
-     - 190.2 / 193.1 / 194.4
-     - 13.9
+     - 181.7 / 188.2 / 195.4
+     - 189.8 / 192.5 / 194.3
+     - 13.8
    * - ``clk_ring``
      - SS
      - late
-     - 137.1 / 140.6 / 146.8
+     - 136.9 / 140.8 / 147.6
      - 
-     - 9.7
+     - 10.7
    * - ``clk_ring``
      - SS
      - early
-     - 111.3 / 113.9 / 118.4
+     - 111.2 / 114.0 / 119.0
      - 
-     - 7.1
+     - 7.8
    * - ``clk_ring``
      - FF
      - late
-     - 86.5 / 90.5 / 96.1
+     - 86.5 / 90.6 / 96.9
      - 
-     - 9.6
+     - 10.4
    * - ``clk_ring``
      - FF
      - early
-     - 74.8 / 77.9 / 82.3
+     - 74.8 / 78.0 / 82.9
      - 
-     - 7.5
+     - 8.2
 
 ``clk_core`` reaches 10,632 registers and the seven memories, and
 ``clk_ring`` 364 registers. The memories' figures depend on their typical
-pin loads. The registers on port paths lie within 8.7 ps of the mean arrival
+pin loads. The registers on port paths lie within 8.2 ps of the mean arrival
 on ``clk_core`` and 3.8 ps on ``clk_ring`` at SS, and the worst clock slew
-at a register is 23.8 ps at TT (sign-off's ``clocks`` check in
-``signoff-l7``). The lane loop's clock
+at a register is 23.7 ps at TT (sign-off's ``clocks`` check in
+``signoff-l8``). The lane loop's clock
 gate is the only gated clock.
 
 Resets
@@ -289,9 +292,9 @@ Shift is ``scan_mode`` and ``scan_en`` at 1 with both clocks at 10 ns
 (``constraints/ric_shift.sdc``). The tester drives every input and samples
 every output at 40% of the shift period, 4,000 ps of 10,000 from the mean
 clock arrival at the registers, with minimum delays of 0, and it holds the
-resets steady around the shift edges. In ``signoff-l7`` shift has
-+5,250.4 ps of setup slack at SS and +31.7 ps of hold slack at SS and
-+10.6 ps at FF (*est.*, because that path ends at a lane table memory).
+resets steady around the shift edges. In ``signoff-l8`` shift has
++5,252.0 ps of setup slack at SS and +31.3 ps of hold slack at SS and
++9.7 ps at FF, the same as ``func``.
 
 Power
 -----
@@ -324,7 +327,7 @@ M9 straps.
 In ``flow/pdn.tcl`` the M9 straps have a 21.6 um pitch and a 6.0 um offset
 from the core edge, which lies 1.944 um inside the die's west edge.
 
-.. list-table:: Sign-off run ``signoff-l7``, sustained workload at TT
+.. list-table:: Sign-off run ``signoff-l8``, sustained workload at TT
    :header-rows: 1
 
    * - Figure
@@ -373,6 +376,20 @@ over the block only on M9, vertically, between the straps and at the rules'
 spacing from them. The block's cells and memories keep 1.944 um from the
 east and west die edges and 1.08 um from the south and north edges.
 
+The clock tree builder gives 38 of the 145 clock nets above the leaves a
+non-default rule of double spacing (0.036 um on M1 to M3, 0.048 on M4 and
+M5, 0.064 on M6 and M7). The route ECO routes with that rule set aside,
+since the nets' pin access on M1 and M2 cannot keep it from the rails. On
+``signoff-l8``'s final database (``make clock-spacing``) the wiring of
+those nets is closer than the rule only on M1 (360 pairs of shapes against
+the rails, on 82 shapes of all 38 nets, and 3 pairs against cells'
+obstructions) and on M2 (338 pairs against the rails, on 168 shapes). The
+closest are 0.025 um on M1, 0.020 um to a cell and 0.027 um on M2, all at
+or above the layers' own spacing of 0.018 um. Nothing is closer than the
+rule to a signal wire or pin, or to other metal of the same net, on any
+layer, and nothing on M3 or above. Sign-off's routing check holds these
+nets to the layers' own spacing, and passes.
+
 What was not checked
 --------------------
 
@@ -385,19 +402,19 @@ What was not checked
 * The IR drop is static only. Neither dynamic drop nor electromigration was
   analysed.
 * The timer's slew checks leave out the SDC's 40 ps clock-path limit. The
-  clock slews were measured at the registers instead: 23.8 ps at TT in
-  sign-off's ``clocks`` check, and 26.7 ps at SS and 23.9 ps at FF with
+  clock slews were measured at the registers instead: 23.7 ps at TT in
+  sign-off's ``clocks`` check, and 26.7 ps at SS and 23.6 ps at FF with
   ``checks/clock_transition.tcl`` on the same layout and parasitics, all
-  in ``signoff-l7`` and within the 40 ps limit.
+  in ``signoff-l8`` and within the 40 ps limit.
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
-* Release 1.1 is signed off on ``signoff-l7``'s layout (``SIGNOFF PASS
-  ric`` under ``--release``). The views describe that layout only: the
-  flow does not repeat its layout from the global route on, so a new
-  ``make signoff`` from an emptied build folder makes a slightly different
-  block, whose views can differ from these by more than 1% in some
-  entries, as ``l6eco``'s did against ``signoff-l7``'s (136 entries of the
-  SS model).
+* The committed views are ``signoff-l8``'s. Its own sign-off run failed
+  on ``rebuilt`` alone, against release 1.1's views, and every other check
+  passed. A second clean ``make signoff`` at the commit that holds these
+  views, which must rebuild them exactly and end ``SIGNOFF PASS``, has not
+  yet run, so this layout is not yet a signed-off release. Release 1.1 is
+  signed off on ``signoff-l7``'s layout, built by the flow before it
+  repeated; its views are in the history at 00b76e4.
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
   and its ``--release`` run ended ``SIGNOFF FAIL``.
