@@ -142,6 +142,34 @@ The global route ran beside ``finish-m``'s sign-off run; alone it took
 14:06 in ``runs/repeat-grt.rst``. The whole run took 2 h 29 min against
 ``signoff-l7``'s 4 h 05 min.
 
+Before and after
+----------------
+
+``signoff-l7`` (release 1.1, old flow) against ``signoff-l8``; both from
+the same clock-tree database (4cf1308b62e896c423f9):
+
+====================================  ======================================  ======================================
+Figure                                ``signoff-l7``                          ``signoff-l8``
+====================================  ======================================  ======================================
+global-route stage                    one session                             two sessions
+slew / hold buffers at global route   3,630 / 85                              3,650 / 83
+hold buffers at the clock tree        1,644                                   1,644
+placed cells (final)                  86,992                                  87,010
+cell area                             12,168 um2                              12,171 um2
+detailed route, markers by pass       23,473, 2,918, 1,912, 37, 11, 7, 7, 0   23,841, 2,730, 1,726, 40, 8, 7, 7, 0
+detailed route, time and memory       51:49, 29.0 GB                          31:54, 28.3 GB
+route ECO, markers by pass            80, 1, 1, 0                             56, 4, 2, 0
+clock nets rewired by the ECO         42                                      41
+setup WNS, SS, func                   +87.9 ps                                +89.2 ps
+hold WNS, FF, both modes              +10.6 ps (at a memory)                  +9.7 ps (at a register)
+hold WNS, SS, both modes              +31.7 ps                                +31.3 ps
+worst data slew, SS                   75.8 ps                                 75.4 ps
+power                                 57.1 mW                                 57.1 mW
+IR drop, VDD / VSS                    1.91% / 1.88%                           1.91% / 1.88%
+wire length                           478,108 um                              478,219 um
+whole run                             4 h 05 min                              2 h 29 min
+====================================  ======================================  ======================================
+
 Routing
 -------
 
