@@ -8,10 +8,12 @@ resets, eight scan chains and one supply pair fed at its M9 straps. Its
 signal pins are on the south and west edges. Figures here come from run
 ``signoff-l8``, one ``make signoff`` from an emptied build folder at commit
 8f0ce93, which built the layout that the committed views describe
-(``runs/signoff-l8.rst``), unless a table names another run. The flow now
-repeats: a second build of that commit gave the same databases, GDS and
-views. This layout is to be release 1.2 once a second clean run has
-matched it and signed it off (What was not checked).
+(``runs/signoff-l8.rst``), unless a table names another run. This is
+release 1.2. The flow repeats: run ``signoff-l9``, a second ``make
+signoff`` from an emptied build folder at commit bf52d40, which holds
+these views, rebuilt the same databases, GDS and views and ended
+``SIGNOFF PASS`` (``runs/signoff-l9.rst``), so every figure here is
+``signoff-l9``'s too.
 Tables from ``signoff-l5`` (commit 75272c1) hold figures that the later
 flow does not change: pins, chains, the supply straps and the budgets'
 reference edge, which the constraints hold. The trunk keep-outs are
@@ -409,12 +411,10 @@ What was not checked
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
-* The committed views are ``signoff-l8``'s. Its own sign-off run failed
-  on ``rebuilt`` alone, against release 1.1's views, and every other check
-  passed. A second clean ``make signoff`` at the commit that holds these
-  views, which must rebuild them exactly and end ``SIGNOFF PASS``, has not
-  yet run, so this layout is not yet a signed-off release. Release 1.1 is
-  signed off on ``signoff-l7``'s layout, built by the flow before it
-  repeated; its views are in the history at 00b76e4.
+* Release 1.2 is signed off from one clean run, ``signoff-l9``, whose
+  views equal the committed ones. The flow has repeated on one machine
+  only; it was not tried on another machine or thread count. Release 1.1
+  (``signoff-l7``) was built by the flow before it repeated; its views
+  are in the history at 00b76e4.
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
   and its ``--release`` run ended ``SIGNOFF FAIL``.

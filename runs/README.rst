@@ -349,3 +349,27 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 87,010
      - 12,171 (cells)
+   * - ``signoff-l9`` (run B)
+     - bf52d40
+     - GDS and sign-off, one ``make signoff`` from an emptied build folder
+       at the commit holding ``signoff-l8``'s views, 2 h 04 min: ``SIGNOFF
+       PASS ric: 31 passed``, every digest equal to ``signoff-l8``'s
+       (``runs/signoff-l9.rst``)
+     - +89.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 87,010
+     - 12,171 (cells)
+   * - ``signoff-l9`` release run
+     - bf52d40
+     - ``signoff run --release`` on ``signoff-l9``'s build: release 1.2
+       (SIGNOFF PASS, 31 passed, 17 min on 12 jobs; ``runs/signoff-l9.rst``)
+     - +89.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 87,010
+     - 12,171 (cells)

@@ -229,7 +229,7 @@ What went unchecked
 -------------------
 
 * Run B, the second clean run from commit bf52d40, which holds this run's
-  views, is the release run; this record does not judge it.
+  views, is the release run; its record is ``runs/signoff-l9.rst``.
 * Every stage has repeated on this machine only, on its pinned thread
   counts. No stage was run on another machine or thread count.
 * ``make clock-spacing`` was not part of this run's ``make signoff`` (it
