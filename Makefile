@@ -294,6 +294,25 @@ clock-insertion:
 		CHECK_SPEF=$(abspath $(INSERTION_RUN)/parasitics/FF.spef) \
 		CHECK_SDC=$(CURDIR)/constraints/ric_func.sdc SIGNOFF_ROLE=fast
 
+# Clock slew, insertion delay and skew at SS and FF, and power at TT on the
+# workload activity of a sign-off run (TRIAL_SIGNOFF), of any database
+# (TRIAL_DESIGN), with wires estimated from the placement. Not part of the
+# flow; the logs are trial_*.log in this build's log folder.
+TRIAL_DESIGN ?= $(RESULTS)/4_cts.odb
+TRIAL_SIGNOFF ?= build/signoff
+TRIAL_CHECK = $(ORFS) run CHECK_DESIGN=$(abspath $(TRIAL_DESIGN)) CHECK_SDC=$(CURDIR)/constraints/ric_func.sdc CHECK_ESTIMATE=1
+.PHONY: trial-report
+trial-report:
+	test -f $(TRIAL_DESIGN) -a -f $(TRIAL_SIGNOFF)/activity/activity.tcl
+	for role in slow fast; do \
+		$(TRIAL_CHECK) RUN_SCRIPT=$(CURDIR)/checks/clock_transition.tcl RUN_LOG_NAME_STEM=trial_clock_transition_$$role \
+			SIGNOFF_ROLE=$$role || exit 1; \
+		$(TRIAL_CHECK) RUN_SCRIPT=$(CURDIR)/checks/clock_insertion.tcl RUN_LOG_NAME_STEM=trial_clock_insertion_$$role \
+			SIGNOFF_ROLE=$$role || exit 1; \
+	done
+	$(TRIAL_CHECK) RUN_SCRIPT=$(CURDIR)/flow/power_trial.tcl RUN_LOG_NAME_STEM=trial_power \
+		TRIAL_SIGNOFF=$(abspath $(TRIAL_SIGNOFF))
+
 # Trial of the global-route stage from this build's clock-tree database, in a
 # folder of its own under build/grt-trials, with the database saved after
 # every step of both sessions (flow/grt_trial.tcl). It runs on the stage's

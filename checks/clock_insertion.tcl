@@ -27,12 +27,22 @@ switch -- $role {
 set clocks {clk_core clk_ring}
 
 # Inputs
-foreach name [list CHECK_DESIGN CHECK_SPEF CHECK_SDC $libraries] {
+# A trial of an unrouted database sets CHECK_ESTIMATE, and its wires are
+# estimated from the placement in place of the extracted parasitics
+set estimate [expr {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "1"}]
+set needed [list CHECK_DESIGN CHECK_SDC $libraries]
+if {$estimate} {
+  set ::env(CHECK_SPEF) ""
+  lappend needed LAYER_PARASITICS_FILE
+} else {
+  lappend needed CHECK_SPEF
+}
+foreach name $needed {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
 }
-foreach path [concat [list $::env(CHECK_DESIGN) $::env(CHECK_SPEF) $::env(CHECK_SDC)] $::env($libraries)] {
+foreach path [concat [list $::env(CHECK_DESIGN) $::env(CHECK_SDC)] [lsearch -all -inline -not [list $::env(CHECK_SPEF)] {}] $::env($libraries)] {
   if {![file readable $path]} {
     fail "$path cannot be read"
   }
@@ -53,16 +63,21 @@ if {$block eq "NULL"} {
   fail "$::env(CHECK_DESIGN) holds no design"
 }
 
-# The extractor writes '|' as its hierarchy divider, which the reader must be
-# told before it reads the file.
-if {[catch {exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)} line] || [llength $line] != 2} {
-  fail "$::env(CHECK_SPEF) has no divider line"
-}
-sta::set_path_divider [lindex $line 1]
-set failed [catch {read_spef $::env(CHECK_SPEF)} message]
-sta::set_path_divider /
-if {$failed} {
-  fail "$::env(CHECK_SPEF) not read: $message"
+if {$estimate} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+} else {
+  # The extractor writes '|' as its hierarchy divider, which the reader must be
+  # told before it reads the file.
+  if {[catch {exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)} line] || [llength $line] != 2} {
+    fail "$::env(CHECK_SPEF) has no divider line"
+  }
+  sta::set_path_divider [lindex $line 1]
+  set failed [catch {read_spef $::env(CHECK_SPEF)} message]
+  sta::set_path_divider /
+  if {$failed} {
+    fail "$::env(CHECK_SPEF) not read: $message"
+  }
 }
 
 # Functional constraints with the grade, as sign-off reads them
@@ -125,7 +140,7 @@ foreach clock $clocks {
 }
 
 # Late arrivals are the ones setup is timed with, early ones hold
-puts "clock insertion delay at $corner with the grade's derates, in ps, on [file tail $::env(CHECK_SPEF)]"
+puts "clock insertion delay at $corner with the grade's derates, in ps, on [expr {$estimate ? "wires estimated from the placement" : [file tail $::env(CHECK_SPEF)]}]"
 puts [format "%-9s %-9s %-6s %6s %8s %8s %8s %8s" clock sinks side count min mean max skew]
 foreach clock $clocks {
   foreach {side min_max} {late max early min} {

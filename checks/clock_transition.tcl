@@ -37,6 +37,7 @@ set spef ""
 if {[info exists ::env(CHECK_SPEF)] && [string trim $::env(CHECK_SPEF)] ne ""} {
   set spef $::env(CHECK_SPEF)
 }
+set estimate [expr {$spef eq "" && [info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "1"}]
 foreach path [concat [list $::env(CHECK_DESIGN) $::env(CHECK_SDC)] $spef $::env($libraries)] {
   if {![file readable $path]} {
     fail "$path cannot be read"
@@ -63,6 +64,11 @@ if {$spef ne ""} {
   if {$failed} {
     fail "$spef not read: $message"
   }
+}
+
+if {$estimate} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
 }
 
 # Sign-off sets no GRADE_TCL, so the SDC reads the grade script beside it
@@ -111,7 +117,7 @@ foreach clock $clocks {
 }
 
 # Slews at the sinks, with the layout's parasitics
-if {$spef eq ""} {
+if {$spef eq "" && !$estimate} {
   puts "clock slews not measured: no parasitics given"
 } else {
   sta::worst_slack_cmd max
@@ -135,7 +141,7 @@ if {$spef eq ""} {
     puts [format "MISS clock slew %.1f ps at %s, over %.1f" $worst $worst_pin $limit]
     incr misses
   } else {
-    puts [format "ok   clock slew at most %.1f ps on %d sink pins (%s)" $worst $count $worst_pin]
+    puts [format "ok   clock slew at most %.1f ps on %d sink pins (%s)%s" $worst $count $worst_pin [expr {$estimate ? ", wires estimated from the placement" : ""}]]
   }
 }
 

@@ -19,8 +19,12 @@ set ::clock_longest_span 50.0
 # the trunk takes a cell that the tree below does not use. Both are SLVT: the
 # late and early derates act on the insertion delay, which was 359 ps at SS
 # with LVT buffers and is 309 ps with these.
+# Below the taps BUFx12f keeps the sinks within 27 ps of slew at SS, against
+# the grade's 40, on a third less clock power than BUFx24 and with 15 ps less
+# insertion delay. BUFx10 needed 1,149 buffers for 711 and spread the sinks
+# by 54 ps (runs/power-recovery.rst).
 set ::clock_trunk_cell BUFx16f_ASAP7_75t_SL
-set ::clock_tree_cell BUFx24_ASAP7_75t_SL
+set ::clock_tree_cell BUFx12f_ASAP7_75t_SL
 # A gate drives its tree's root buffer like a tap, where the synthesized x1
 # gave 54 ps of slew
 set ::clock_gate_cell ICGx4_ASAP7_75t_SL
