@@ -94,6 +94,25 @@ set near [expr {round($near_um * $dbu)}]
 set grow [expr {round($area_um * $dbu)}]
 puts "trunk route: [llength $names] nets, pin access reach $reach_x_um um in x and $reach_y_um um in y"
 
+proc within_one_reach {net} {
+  set pins [pin_boxes $net]
+  foreach pin $pins {
+    lassign $pin x1 y1 x2 y2
+    set all 1
+    foreach other $pins {
+      lassign $other ox1 oy1 ox2 oy2
+      if {$ox1 < $x1 - $::reach_x || $ox2 > $x2 + $::reach_x || $oy1 < $y1 - $::reach_y || $oy2 > $y2 + $::reach_y} {
+        set all 0
+        break
+      }
+    }
+    if {$all} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Windows, the global router's trunk guides and the blocked areas of each
 # net, written for the router's sessions
 set windows {}
@@ -121,8 +140,15 @@ foreach name $names {
       lappend kept [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] $rect [$guide isCongested]]
     }
   }
+  # The global router gives no trunk guide to a net whose pins share a
+  # GCell, such as a tree's root buffer placed beside its tap. Where every
+  # pin lies within one pin's reach the net routes in its windows alone,
+  # which the check takes as pin access.
   if {![llength $kept]} {
-    error "$name has no global route on [join $trunk_layers " and "]"
+    if {![within_one_reach $net]} {
+      error "$name has no global route on [join $trunk_layers " and "]"
+    }
+    puts "trunk route: $name routes in its pin windows alone, its pins lie within one pin's reach"
   }
   dict set trunk_guides $name $kept
   dict set regions $name $grown
