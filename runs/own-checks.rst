@@ -91,6 +91,18 @@ kept.
        signals); a database that does not exist: ``FAIL, CHECK_DESIGN ...
        cannot be read``; the first draft stopped on a wrong call and
        failed with ``the report stopped: TypeError ...``
+   * - Clock transition and insertion on estimated wires
+       (``CHECK_ESTIMATE=1``, ``make trial-report``), and the trial power
+       script (``flow/power_trial.tcl``)
+     - release 1.2's clock-tree database (``signoff-l9``'s build): slew
+       23.4 ps at SS, late insertion 377.9 to 419.7 ps; power 51.390 mW
+       less the sign-off's macro adder, and on that run's final database
+       with its TT parasitics the clock group equals sign-off's 13.080 mW
+     - the same database with the 624 leaf buffers swapped to ``BUFx2``:
+       ``MISS clock slew 88.2 ps ... over 40.0``; no layer parasitics
+       file: ``CLOCK INSERTION: FAIL, LAYER_PARASITICS_FILE is not set``; a
+       missing sign-off run: ``POWER TRIAL: FAIL, .../activity/activity.tcl
+       cannot be read``
 
 The four-state run also failed once on the real RTL before commit 9077cc2::
 
