@@ -373,3 +373,41 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 87,010
      - 12,171 (cells)
+   * - ``power-survey``
+     - 88492da
+     - survey of ``signoff-l9``'s sign-off power run (release 1.2, bf52d40):
+       57.1 mW (*est.*), clock group 13.1 mW, 12.7 mW
+       of it in the 737 ``BUFx24`` tree buffers; repair buffers 1.39 mW
+       (``runs/power-survey.rst``)
+     - +89.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 
+     - 87,010
+     - 12,171 (cells)
+   * - ``power-cts`` trials (``BUFx24``, ``BUFx12f``, ``BUFx10``)
+     - a332961
+     - clock-tree stage from release 1.2's placement with only the tree's
+       buffer changed, placement wires: clock group 13.37, 8.48 and 9.88 mW
+       (*est.*), worst sink slew at SS 23.4, 26.6 and 30.1 ps, 1,644, 1,493
+       and 1,749 hold buffers (``runs/power-recovery.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``power-grt`` trial (``BUFx12f``)
+     - a332961
+     - global route and repair of the ``BUFx12f`` tree in a trial folder;
+       the trunk route then stopped on ``clock_tap_12`` (fixed at 1e23933,
+       where the trial's trunk route ended clean; ``runs/power-recovery.rst``)
+     - +54.6 (global-route parasitics)
+     - 
+     - +11.1
+     - 
+     - 
+     - 
+     - 
