@@ -143,6 +143,49 @@ if {$spef eq "" && !$estimate} {
   } else {
     puts [format "ok   clock slew at most %.1f ps on %d sink pins (%s)%s" $worst $count $worst_pin [expr {$estimate ? ", wires estimated from the placement" : ""}]]
   }
+
+  # The limit holds on every clock net, so every pin of the tree's nets too:
+  # root, trunk, tap and tree buffers' inputs and outputs and the clock gates
+  set nets [sta::find_all_clk_nets]
+  if {![llength $nets]} {
+    fail "no clock net found"
+  }
+  set over {}
+  set tree_worst 0.0
+  set tree_pin ""
+  set tree_count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        fail "pin $name of clock net [$net getName] not found by the timer"
+      }
+      set slew 0.0
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [expr {max($slew, [get_property $pin $property] * 1.0)}]
+      }
+      if {$slew > $tree_worst} {
+        set tree_worst $slew
+        set tree_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        lappend over [list $slew [get_full_name $pin] [$net getName]]
+      }
+      incr tree_count
+    }
+  }
+  if {!$tree_count} {
+    fail "no pin on the clock nets to measure"
+  }
+  if {[llength $over]} {
+    foreach item [lsort -real -decreasing -index 0 $over] {
+      puts [format "MISS clock slew %.1f ps at %s on %s, over %.1f" {*}$item $limit]
+    }
+    incr misses [llength $over]
+  } else {
+    puts [format "ok   clock slew at most %.1f ps on %d pins of %d clock nets (%s)" $tree_worst $tree_count [llength $nets] $tree_pin]
+  }
 }
 
 if {$misses} {

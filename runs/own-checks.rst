@@ -103,6 +103,17 @@ kept.
        file: ``CLOCK INSERTION: FAIL, LAYER_PARASITICS_FILE is not set``; a
        missing sign-off run: ``POWER TRIAL: FAIL, .../activity/activity.tcl
        cannot be read``
+   * - Clock transition on every pin of the clock nets
+       (``checks/clock_transition.tcl``, added after ``signoff-l10``)
+     - every pin of the clock nets, sinks and tree buffers alike, within
+       the limit: the same run at FF was not repeated with the new part,
+       and no database that passes it at SS has been built since
+     - ``signoff-l10``'s final database with its SS parasitics (a real
+       miss, which the part on sinks alone had passed at 26.0 ps):
+       ``MISS clock slew 42.3 ps at clock_split_2_buf/A on
+       clknet_0_lanes\[1\].rans_lane.loop_clk, over 40.0`` and three more
+       pins of that net (41.4, 40.9 and 40.0 ps), ``CLOCK TRANSITION
+       CHECK: FAIL on 4 items at the slow corner``
 
 The four-state run also failed once on the real RTL before commit 9077cc2::
 
