@@ -142,3 +142,176 @@ survey counts 5,682 registers that change in fewer than 1% of cycles, with
 5.28 mW of internal power, mostly in the table builder and the histograms.
 Gating them needs new clock gates in synthesis or the RTL, which both stay
 frozen for this release.
+
+Run A: ``signoff-l10`` against ``signoff-l9``
+---------------------------------------------
+
+Run A of release 1.3 (``signoff-l10``, commit 6fe76da, one ``make signoff
+SIGNOFF_FLAGS=--record`` from an emptied build folder;
+``runs/signoff-l10.rst``) built the ``BUFx12f`` tree to GDS. Power is
+sign-off's power run at TT on the sustained workload, grouped by
+``flow/power_survey.py`` on each build (65 s on 4 threads for
+``signoff-l9``, run again here on ``signoff-l10``'s build). Every power
+figure is an estimate, since the memories have typical views only.
+Insertion delay and skew are ``make clock-insertion`` on each run's own
+extracted parasitics, with the grade's derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-l9`` (release 1.2)
+     - ``signoff-l10`` (run A)
+   * - Power, sign-off total (*est.*)
+     - 57.105 mW
+     - 52.278 mW
+   * - of which memories (*est.*, Liberty and per-macro figure)
+     - 28.292 mW
+     - 28.292 mW
+   * - of which clock (sign-off group)
+     - 13.080 mW
+     - 8.256 mW
+   * - of which registers (sequential)
+     - 11.112 mW
+     - 11.117 mW
+   * - of which combinational (logic, scan cells, repair buffers)
+     - 4.622 mW
+     - 4.613 mW
+   * - leakage (in the groups above)
+     - 1.094 mW
+     - 1.072 mW
+   * - tree-builder leaf buffers
+     - 624, 10.414 mW
+     - 625, 6.175 mW
+   * - tree-builder upper levels
+     - 87, 1.748 mW
+     - 87, 1.117 mW
+   * - repair buffers, all
+     - 1.39 mW
+     - 1.39 mW
+   * - Clock drivers
+     - 777: 737 ``BUFx24``, 38 ``BUFx16f``, 2 ICG
+     - 796: 756 ``BUFx12f``, 38 ``BUFx16f``, 2 ICG (34 split buffers
+       against 16)
+   * - ``clk_core`` late insertion at SS, mean / max; skew
+     - 331.1 / 341.5 ps; 21.1 ps
+     - 318.9 / 331.4 ps; 26.0 ps
+   * - ``clk_core`` early insertion at SS, mean; skew
+     - 271.7 ps; 17.1 ps (registers)
+     - 260.6 ps; 20.0 ps (registers)
+   * - ``clk_core`` late insertion at FF, mean / max; skew
+     - 217.0 / 226.0 ps; 17.1 ps
+     - 205.5 / 213.4 ps; 16.5 ps
+   * - ``clk_core`` early insertion at FF, mean; skew
+     - 188.2 ps; 13.8 ps (registers)
+     - 178.0 ps; 13.4 ps (registers)
+   * - ``clk_ring`` late insertion at SS / FF, mean; skew
+     - 140.8 / 90.6 ps; 10.7 / 10.4 ps
+     - 124.0 / 76.5 ps; 7.6 / 6.1 ps
+   * - Repair buffers, placement (``wire``, ``load_slew``)
+     - 8,380 (5,018, 3,362)
+     - 8,380 (5,018, 3,362)
+   * - Repair buffers, hold at the clock tree
+     - 1,644
+     - 1,493
+   * - Repair buffers, global route slew
+     - 3,650
+     - 3,649
+   * - Repair buffers, global route hold
+     - 83
+     - 47
+   * - Repair buffers, all four classes
+     - 13,757
+     - 13,569
+   * - Placed cells
+     - 87,010
+     - 86,841
+   * - Cell area
+     - 12,171 um2
+     - 12,033 um2
+   * - Setup WNS, SS, ``func``, grade derates
+     - +89.2 ps
+     - +77.7 ps
+   * - Hold WNS, SS / FF, ``func`` and ``shift`` alike
+     - +31.3 / +9.7 ps
+     - +31.8 / +10.5 ps
+   * - Clock slew at the sinks, SS / FF
+     - 26.7 / 23.6 ps
+     - 26.0 / 19.9 ps
+   * - Clock slew anywhere in the tree, SS
+     - 35.3 ps
+     - 42.3 ps, over the 40 ps limit on one net
+   * - Worst data slew, SS / FF
+     - 75.4 / 54.6 ps
+     - 75.1 / 64.8 ps
+   * - Static IR drop, ``VDD`` / ``VSS`` (*est.*)
+     - 1.91% / 1.88%
+     - 1.88% / 1.85%
+   * - Wire length
+     - 478,219 um
+     - 476,847 um
+   * - Clean ``make signoff``
+     - 2 h 04 min (earlier machine)
+     - 4 h 47 min (this machine, about 2.4 times slower a stage)
+
+The memories' share is the same to the microwatt, so the workload and the
+activity are the same, and the whole saving is in the clock group: 4.82 mW,
+of which 4.24 mW in the leaf buffers and 0.63 mW in the levels above. The
+repair buffers by class:
+
+* Placement: unchanged, since the placement database is the same
+  (``3_5_place_dp`` 065a5c98 in both).
+* Hold at the clock tree: 151 fewer, as in the trial (1,493). The hold
+  repair works on the new tree's arrivals (late mean 12 ps earlier at SS,
+  spread 5 ps wider); which paths no longer need a buffer was not traced.
+* Global route: one slew buffer fewer and 36 hold buffers fewer, as in the
+  global-route trial (3,649 and 47); not traced either.
+
+Setup lost 11.5 ps, with a new worst path in the table builder; the paths
+were not analysed further, and the margin is three times the 25 ps that
+release 1.3 asks for.
+
+Targets of release 1.3 on run A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run A
+     - Met
+   * - Power at most 53.0 mW (*est.*)
+     - 52.278 mW
+     - yes
+   * - Clock power at most 9.5 mW
+     - 8.256 mW
+     - yes
+   * - Fewer repair buffers, each class explained
+     - 13,569 against 13,757
+     - yes
+   * - Setup WNS at SS at least +25 ps
+     - +77.7 ps
+     - yes
+   * - Hold WNS at least +8 ps at SS and FF, both modes
+     - +31.8 and +10.5 ps
+     - yes
+   * - Clock slew at SS at most 40 ps
+     - 26.0 ps at the sinks, 42.3 ps on one net of the tree
+     - no
+   * - Every other limit and own check
+     - sign-off passed but for ``rebuilt`` (expected in run A); every own
+       check passed in the run, but the clock transition check as extended
+       afterwards fails
+     - no
+
+The miss: ``clknet_0_lanes[1].rans_lane.loop_clk``, the root net of the
+tree under the second lane's loop clock gate, is driven by a ``BUFx12f``
+(release 1.2: ``BUFx24``) and reaches 42.3 ps at SS at the inputs of the
+two split buffers and the two tree buffers it drives. The trials of this
+record measured the slew at the sinks only, as the clock transition check
+did, and did not see it. Run B was not started: on this machine one clean
+``make signoff`` takes about 4 h 47 min, and a run B from ca74154 would
+rebuild a layout that misses the clock limit. The next step is a tree whose
+root nets get a stronger driver than ``BUFx12f`` (the tree builder's root
+buffer, or a scripted resize of the root buffers after the tree), judged
+by the extended check with estimated wires at the clock tree and global
+route, then a new run A and run B.
