@@ -411,3 +411,18 @@ slack here is an estimate.
      - 
      - 
      - 
+   * - ``signoff-l10`` (run A of release 1.3)
+     - 6fe76da
+     - GDS and sign-off of the ``BUFx12f`` tree, one ``make signoff
+       SIGNOFF_FLAGS=--record`` from an emptied build folder, 4 h 47 min on
+       this slower machine (SIGNOFF FAIL on ``rebuilt`` alone, against
+       release 1.2's views; views committed at ca74154); 52.3 mW (*est.*),
+       clock 8.3 mW; one clock net at 42.3 ps at SS, over 40 ps
+       (``runs/signoff-l10.rst``)
+     - +77.7
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,841
+     - 12,033 (cells)
