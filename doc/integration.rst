@@ -5,15 +5,17 @@ Integration
 227.934 x 126.630 um with two clocks, ``clk_core`` at 800 MHz for the data
 path and ``clk_ring`` at 100 MHz for the control ring, two asynchronous
 resets, eight scan chains and one supply pair fed at its M9 straps. Its
-signal pins are on the south and west edges. Figures here come from run
-``signoff-l8``, one ``make signoff`` from an emptied build folder at commit
-8f0ce93, which built the layout that the committed views describe
-(``runs/signoff-l8.rst``), unless a table names another run. This is
-release 1.2. The flow repeats: run ``signoff-l9``, a second ``make
-signoff`` from an emptied build folder at commit bf52d40, which holds
-these views, rebuilt the same databases, GDS and views and ended
-``SIGNOFF PASS`` (``runs/signoff-l9.rst``), so every figure here is
-``signoff-l9``'s too.
+signal pins are on the south and west edges. The committed views, the
+clock insertion table and the power table come from run ``signoff-l10``,
+one ``make signoff`` from an emptied build folder at commit 6fe76da, with
+the clock tree below the taps on ``BUFx12f`` buffers (``runs/signoff-l10.rst``).
+That is run A of release 1.3, which is **not signed off**: one clock net
+of that layout, the root net of the second lane's loop tree, reaches
+42.3 ps at SS, over the 40 ps clock limit, and no run B has rebuilt it.
+Release 1.2, signed off, is ``signoff-l9``'s layout at commit bf52d40,
+whose views are in the history there; other figures here are from its
+run A, ``signoff-l8`` (``runs/signoff-l8.rst``), where a table or line
+names it.
 Tables from ``signoff-l5`` (commit 75272c1) hold figures that the later
 flow does not change: pins, chains, the supply straps and the budgets'
 reference edge, which the constraints hold. The trunk keep-outs are
@@ -161,7 +163,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``signoff-l8`` with its own parasitics (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``signoff-l10`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -173,58 +175,63 @@ sinks.
    * - ``clk_core``
      - SS
      - late
-     - 320.4 / 331.1 / 341.5
-     - 333.9 / 337.4 / 341.0
-     - 21.1
+     - 305.4 / 318.9 / 331.4
+     - 322.6 / 325.6 / 330.2
+     - 26.0
    * - ``clk_core``
      - SS
      - early
-     - 263.5 / 271.7 / 279.1
-     - 275.1 / 277.9 / 280.6
-     - 17.1
+     - 250.0 / 260.6 / 270.1
+     - 265.3 / 267.8 / 271.6
+     - 21.6
    * - ``clk_core``
      - FF
      - late
-     - 208.9 / 217.0 / 226.0
-     - 218.1 / 221.3 / 223.5
-     - 17.1
+     - 196.9 / 205.5 / 213.4
+     - 206.4 / 209.2 / 213.0
+     - 16.5
    * - ``clk_core``
      - FF
      - early
-     - 181.7 / 188.2 / 195.4
-     - 189.8 / 192.5 / 194.3
-     - 13.8
+     - 170.8 / 178.0 / 184.2
+     - 179.5 / 182.0 / 185.2
+     - 14.4
    * - ``clk_ring``
      - SS
      - late
-     - 136.9 / 140.8 / 147.6
+     - 120.7 / 124.0 / 128.3
      - 
-     - 10.7
+     - 7.6
    * - ``clk_ring``
      - SS
      - early
-     - 111.2 / 114.0 / 119.0
+     - 96.7 / 99.0 / 102.1
      - 
-     - 7.8
+     - 5.4
    * - ``clk_ring``
      - FF
      - late
-     - 86.5 / 90.6 / 96.9
+     - 73.3 / 76.5 / 79.5
      - 
-     - 10.4
+     - 6.1
    * - ``clk_ring``
      - FF
      - early
-     - 74.8 / 78.0 / 82.9
+     - 63.0 / 65.4 / 67.7
      - 
-     - 8.2
+     - 4.8
+
+Skew is over registers and memories together. Against release 1.2
+(``signoff-l8``) the late insertion of ``clk_core`` at SS is 12.2 ps
+shorter on average (331.1 ps then) and its skew 4.9 ps wider (21.1 ps);
+``clk_ring``'s is 16.8 ps shorter (140.8 ps).
 
 ``clk_core`` reaches 10,632 registers and the seven memories, and
 ``clk_ring`` 364 registers. The memories' figures depend on their typical
 pin loads. The registers on port paths lie within 8.2 ps of the mean arrival
 on ``clk_core`` and 3.8 ps on ``clk_ring`` at SS, and the worst clock slew
 at a register is 23.7 ps at TT (sign-off's ``clocks`` check in
-``signoff-l8``). The lane loop's clock
+``signoff-l8``); the register and port figures are ``signoff-l8``'s. The lane loop's clock
 gate is the only gated clock.
 
 Resets
@@ -329,24 +336,25 @@ M9 straps.
 In ``flow/pdn.tcl`` the M9 straps have a 21.6 um pitch and a 6.0 um offset
 from the core edge, which lies 1.944 um inside the die's west edge.
 
-.. list-table:: Sign-off run ``signoff-l8``, sustained workload at TT
+.. list-table:: Sign-off run ``signoff-l10``, sustained workload at TT
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power
-     - 57.1 mW (*est.*), 1,016.3 nJ over 17.8 us
+     - 52.3 mW (*est.*), 930.5 nJ over 17.8 us; release 1.2
+       (``signoff-l8``): 57.1 mW
    * - of which memories
      - 28.3 mW (*est.*, from the typical views and the specification's
        per-macro figures)
    * - of which clock
-     - 13.1 mW
+     - 8.3 mW; release 1.2: 13.1 mW
    * - of which leakage
      - 1.1 mW
    * - Static IR drop, ``VDD``
-     - 1.91%, 13.4 mV (*est.*), at ``lanes[0].lane_table.memory``
+     - 1.88% (*est.*)
    * - Static IR drop, ``VSS``
-     - 1.88%, 13.2 mV (*est.*), at ``lanes[0].lane_table.memory``
+     - 1.85% (*est.*)
 
 The drop is computed with ideal supplies at the M9 straps. In the chip the
 drop of the chip's own grid down to those straps adds to the block's, so the
@@ -404,16 +412,21 @@ What was not checked
 * The IR drop is static only. Neither dynamic drop nor electromigration was
   analysed.
 * The timer's slew checks leave out the SDC's 40 ps clock-path limit. The
-  clock slews were measured at the registers instead: 23.7 ps at TT in
-  sign-off's ``clocks`` check, and 26.7 ps at SS and 23.6 ps at FF with
-  ``checks/clock_transition.tcl`` on the same layout and parasitics, all
-  in ``signoff-l8`` and within the 40 ps limit.
+  clock slews were measured with ``checks/clock_transition.tcl`` instead:
+  in ``signoff-l8`` 26.7 ps at SS and 23.6 ps at FF at the registers (and
+  23.7 ps at TT in sign-off's ``clocks`` check), within the limit; in
+  ``signoff-l10`` 26.0 ps at SS and 19.9 ps at FF at the registers, but
+  42.3 ps at SS on the root net of the second lane's loop tree, over it.
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
-* Release 1.2 is signed off from one clean run, ``signoff-l9``, whose
-  views equal the committed ones. The flow has repeated on one machine
-  only; it was not tried on another machine or thread count. Release 1.1
+* The committed views are run A's of release 1.3 (``signoff-l10``),
+  which is not signed off. Release 1.2 is signed off from one clean run,
+  ``signoff-l9``, whose views are in the history at bf52d40. The whole
+  flow has repeated on one machine only; on the present machine
+  ``signoff-l10`` gave release 1.2's synthesis and placement digests, and
+  no other stage has a second run to compare with. No other thread count
+  was tried. Release 1.1
   (``signoff-l7``) was built by the flow before it repeated; its views
   are in the history at 00b76e4.
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,
