@@ -426,3 +426,16 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 86,841
      - 12,033 (cells)
+   * - ``power-root24`` trial
+     - 1791cd5 with the tree's root buffer ``BUFx24``
+     - clock-tree stage from run A's placement; extended clock transition
+       check with placement wires: 34 clock pins over 40 ps against 55 on
+       run A's tree, worst 72.9 against 79.4 ps (estimates, far above the
+       extracted 42.3 ps; ``runs/power-recovery.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

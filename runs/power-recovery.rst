@@ -312,6 +312,43 @@ did, and did not see it. Run B was not started: on this machine one clean
 ``make signoff`` takes about 4 h 47 min, and a run B from ca74154 would
 rebuild a layout that misses the clock limit. The next step is a tree whose
 root nets get a stronger driver than ``BUFx12f`` (the tree builder's root
-buffer, or a scripted resize of the root buffers after the tree), judged
-by the extended check with estimated wires at the clock tree and global
-route, then a new run A and run B.
+buffer, a scripted resize or split of the root nets after the tree),
+judged by the extended check on the global route's parasitics (below),
+then a new run A and run B.
+
+A first look at the fix
+-----------------------
+
+One trial after run A (``power-root24``): the tree builder's root buffer
+set to ``BUFx24_ASAP7_75t_SL`` with ``BUFx12f`` kept as its buffer list,
+the clock-tree stage redone on 4 threads from run A's placement
+(``3_5_place_dp`` 065a5c98), and the extended clock transition check run
+at SS with wires estimated from the placement (``make trial-report``).
+For comparison the same check ran on run A's own clock-tree database
+(190aa22d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree root buffer
+     - Sinks, worst (ps)
+     - Clock pins over 40 ps
+     - Worst pin (ps)
+   * - ``BUFx12f`` (run A)
+     - 26.6
+     - 55
+     - 79.4, ``clock_split_2_buf/A`` on the lane loop's root net
+   * - ``BUFx24``
+     - 26.8
+     - 34
+     - 72.9, ``clock_split_1_buf/A`` on the same net
+
+With placement wires the check is far more pessimistic on the upper nets
+than the extracted layout (79.4 ps estimated against 42.3 ps extracted on
+the same pin), and it flags trunk nets that the trial did not touch
+(``clock_root_1_buf/A`` at 46.4 ps), so it cannot judge the tree's upper
+levels at this stage. A stronger root buffer moved the worst pin by only
+6.5 ps, since that net's slew is mostly its wire. The trial stopped at
+the failed check, so it has no insertion or power figures. The fix is
+still to be chosen and judged at global route, where the upper nets have
+their layers (the extended check on the global route's parasitics).
