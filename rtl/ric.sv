@@ -91,6 +91,7 @@ module ric
   logic [7:0]  report_commit;
   logic [15:0] report_window;
   logic [1:0]  report_mode;
+  logic        report_fresh;
   logic        count_valid;
   logic [6:0]  count_columns;
   logic [6:0]  count_framing;
@@ -132,6 +133,7 @@ module ric
     .report_commit  (report_commit),
     .report_window  (report_window),
     .report_mode    (report_mode),
+    .report_fresh   (report_fresh),
     .count_valid    (count_valid),
     .count_columns  (count_columns),
     .count_framing  (count_framing),
@@ -145,10 +147,13 @@ module ric
   logic [7:0]  cfg_commit;
   logic [15:0] cfg_window;
   logic [1:0]  cfg_mode;
+  logic        cfg_fresh;
+  logic        cfg_stale;
   logic        cfg_take;
   logic [7:0]  use_commit;
   logic [15:0] use_window;
   logic [1:0]  use_mode;
+  logic        use_fresh;
   logic        ev_column;
   logic        ev_framing;
   logic        ev_coded;
@@ -166,6 +171,7 @@ module ric
     .report_commit (report_commit),
     .report_window (report_window),
     .report_mode   (report_mode),
+    .report_fresh  (report_fresh),
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .ring_rst_core (ring_rst_core),
@@ -173,10 +179,13 @@ module ric
     .cfg_commit    (cfg_commit),
     .cfg_window    (cfg_window),
     .cfg_mode      (cfg_mode),
+    .cfg_fresh     (cfg_fresh),
+    .cfg_stale     (cfg_stale),
     .cfg_take      (cfg_take),
     .use_commit    (use_commit),
     .use_window    (use_window),
-    .use_mode      (use_mode)
+    .use_mode      (use_mode),
+    .use_fresh     (use_fresh)
   );
 
   ric_event_cdc event_cdc (
@@ -234,10 +243,13 @@ module ric
     .cfg_commit        (cfg_commit),
     .cfg_window        (cfg_window),
     .cfg_mode          (cfg_mode),
+    .cfg_fresh         (cfg_fresh),
+    .cfg_stale         (cfg_stale),
     .cfg_take          (cfg_take),
     .use_commit        (use_commit),
     .use_window        (use_window),
     .use_mode          (use_mode),
+    .use_fresh         (use_fresh),
     .feed_release      (feed_release),
     .feed_release_bank (feed_release_bank),
     .raw_release       (raw_release),

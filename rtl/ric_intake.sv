@@ -3,7 +3,9 @@
 // firing. A three-entry queue behind the port registers lets ret_ready come
 // from a flop. Every queued beam carries the settings seen at the edge that
 // took it, so a block uses the settings present at its boundary even when its
-// beam 0 waits in the queue for a symbol bank.
+// beam 0 waits in the queue for a symbol bank. A queued beam's settings stay
+// fresh until the core captures a newer bundle or the ring side is reset, and
+// the block's report carries that mark.
 
 module ric_intake
   import ric_pkg::*;
@@ -23,10 +25,13 @@ module ric_intake
   input  logic [7:0]  cfg_commit,
   input  logic [15:0] cfg_window,
   input  logic [1:0]  cfg_mode,
+  input  logic        cfg_fresh,
+  input  logic        cfg_stale,
   output logic        cfg_take,
   output logic [7:0]  use_commit,
   output logic [15:0] use_window,
   output logic [1:0]  use_mode,
+  output logic        use_fresh,
 
   input  logic        feed_release,
   input  logic        feed_release_bank,
@@ -73,6 +78,7 @@ module ric_intake
   logic   accepting;
   logic   port_valid;
   entry_t port_entry;
+  logic   port_fresh;
 
   assign ret_ready = accepting && !port_rst;
 
@@ -94,6 +100,14 @@ module ric_intake
     port_entry.mode <= cfg_mode;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_fresh <= 1'b0;
+    end else begin
+      port_fresh <= cfg_fresh && !cfg_stale;
+    end
+  end
+
   // queue
   entry_t     queue [QUEUE_DEPTH];
   logic [1:0] write_ptr;
@@ -103,9 +117,12 @@ module ric_intake
   logic       pop;
   entry_t     head;
   logic       head_valid;
+  logic [QUEUE_DEPTH-1:0] queue_fresh;
+  logic       head_fresh;
 
   assign head = queue[read_ptr];
   assign head_valid = queued != 2'd0;
+  assign head_fresh = queue_fresh[read_ptr];
   assign queued_next = queued + 2'(port_valid) - 2'(pop);
 
   always_ff @(posedge clk) begin
@@ -127,6 +144,14 @@ module ric_intake
         read_ptr <= (read_ptr == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
       queued <= queued_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || cfg_stale) begin
+      queue_fresh <= '0;
+    end else if (port_valid) begin
+      queue_fresh[write_ptr] <= port_fresh;
     end
   end
 
@@ -227,8 +252,14 @@ module ric_intake
       use_commit <= 8'd0;
       use_window <= 16'd0;
       use_mode <= 2'd0;
+      use_fresh <= 1'b0;
     end else begin
       cfg_take <= boundary;
+      if (boundary) begin
+        use_fresh <= head_fresh && !cfg_stale;
+      end else if (cfg_stale) begin
+        use_fresh <= 1'b0;
+      end
       if (boundary) begin
         number <= number + 16'd1;
         restart_pending <= 1'b0;

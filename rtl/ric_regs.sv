@@ -1,6 +1,9 @@
 // Register map of the control ring. A valid COMMIT copies the pending settings with the next
 // commit number into the held bundle, which the settings crossing sends to the core, and the
-// core's report of what it took drives the read-back and CFG_PENDING. Event counts from the
+// core's report of what it took drives the read-back. CFG_PENDING clears on the report of a
+// block that took the newest held bundle: the report's number matches and the bundle was still
+// the core's freshest when the report left, so a late report of an older bundle with the same
+// number (after a ring reset or 256 COMMITs) leaves it set. Event counts from the
 // core add into saturating counters that any write clears.
 module ric_regs
   import ric_pkg::*;
@@ -20,6 +23,7 @@ module ric_regs
   input  logic [7:0]  report_commit,
   input  logic [15:0] report_window,
   input  logic [1:0]  report_mode,
+  input  logic        report_fresh,
   input  logic        count_valid,
   input  logic [6:0]  count_columns,
   input  logic [6:0]  count_framing,
@@ -65,7 +69,7 @@ module ric_regs
   assign write_access = reg_valid && reg_write;
   assign commit_request = write_access && reg_address == ADDRESS_CONTROL && reg_write_data[0];
   assign commit_in_range = next_window <= WINDOW_MAX && next_mode <= MODE_MAX;
-  assign report_matches = report_valid && report_commit == held_commit;
+  assign report_matches = report_valid && report_fresh && report_commit == held_commit;
 
   // pending settings
   always_ff @(posedge clk) begin

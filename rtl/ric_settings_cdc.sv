@@ -3,7 +3,9 @@
 // request and acknowledge are both low and then raises request. The far side captures on the
 // synchronized rising edge of request and returns request itself as the acknowledge. The core
 // asks for a resend until it has a bundle after its reset, and a ring reset sends the reset
-// settings.
+// settings. A bundle is fresh from its capture until the next capture or ring reset, and the
+// report says whether the block it describes took a bundle that was still fresh when the report
+// left, so that only the newest held bundle can clear CFG_PENDING, whatever its number.
 module ric_settings_cdc
   import ric_pkg::*;
 (
@@ -17,6 +19,7 @@ module ric_settings_cdc
   output logic [7:0]  report_commit,
   output logic [15:0] report_window,
   output logic [1:0]  report_mode,
+  output logic        report_fresh,
   input  logic        clk_core,
   input  logic        core_rst,
   input  logic        ring_rst_core,
@@ -24,10 +27,13 @@ module ric_settings_cdc
   output logic [7:0]  cfg_commit,
   output logic [15:0] cfg_window,
   output logic [1:0]  cfg_mode,
+  output logic        cfg_fresh,
+  output logic        cfg_stale,
   input  logic        cfg_take,
   input  logic [7:0]  use_commit,
   input  logic [15:0] use_window,
-  input  logic [1:0]  use_mode
+  input  logic [1:0]  use_mode,
+  input  logic        use_fresh
 );
 
   // ring side, settings out
@@ -51,6 +57,7 @@ module ric_settings_cdc
   logic [7:0] report_bundle_commit;
   logic [15:0] report_bundle_window;
   logic [1:0] report_bundle_mode;
+  logic report_bundle_fresh;
   logic report_ack_core;
   logic report_start;
 
@@ -126,6 +133,17 @@ module ric_settings_cdc
 
   assign settings_capture = settings_request_core && !settings_ack;
 
+  // A capture or a ring reset makes every bundle taken before it stale.
+  assign cfg_stale = settings_capture || ring_rst_core;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || ring_rst_core) begin
+      cfg_fresh <= 1'b0;
+    end else if (settings_capture) begin
+      cfg_fresh <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       cfg_loaded <= 1'b0;
@@ -168,6 +186,7 @@ module ric_settings_cdc
       report_bundle_commit <= use_commit;
       report_bundle_window <= use_window;
       report_bundle_mode <= use_mode;
+      report_bundle_fresh <= use_fresh && !cfg_stale;
     end
   end
 
@@ -184,12 +203,14 @@ module ric_settings_cdc
       report_commit <= 8'd0;
       report_window <= WINDOW_RESET;
       report_mode <= MODE_RESET;
+      report_fresh <= 1'b0;
     end else begin
       report_valid <= report_capture;
       if (report_capture) begin
         report_commit <= report_bundle_commit;
         report_window <= report_bundle_window;
         report_mode <= report_bundle_mode;
+        report_fresh <= report_bundle_fresh;
       end
     end
   end

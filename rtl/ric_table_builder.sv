@@ -169,7 +169,7 @@ module ric_table_builder
       if (cycle < 8'd6) begin
         rotation_next = rotation_rest;
         for (int i = 0; i < 2; i++) begin
-          rotation_trial = {rotation_next, rotation_source[4'(11 - 2 * int'(cycle[2:0]) - i)]};
+          rotation_trial = {rotation_next, rotation_source[11 - 2 * int'(cycle[2:0]) - i]};
           rotation_next = (rotation_trial >= 4'(LANES)) ? 3'(rotation_trial - 4'(LANES)) : rotation_trial[2:0];
         end
         rotation_rest <= rotation_next;
