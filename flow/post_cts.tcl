@@ -122,6 +122,33 @@ foreach inst [$block getInsts] {
   incr index
 }
 
+# Strong drivers where the tree is still slow
+# A split hangs a second buffer on the feed, so a root net with few loads
+# spread wide gains two more (the second lane's loop root reached 42.3 ps at
+# SS with BUFx12f). Any tree buffer whose net still reads over the limit
+# becomes a BUFx24, twice over, since a larger cell loads the net above it.
+# Placement wires overstate the upper nets, so this errs towards BUFx24.
+set strong BUFx24_ASAP7_75t_SL
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_tree_cell
+        || !([string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]])} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      replace_cell [$inst getName] $strong
+      puts [format "%s at %.1f ps of slew: now %s" [$inst getName] $worst $strong]
+    }
+  }
+}
+
 # Cells of the clock nets above the leaves
 proc trunk_cells {} {
   set block [ord::get_db_block]
