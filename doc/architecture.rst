@@ -217,10 +217,21 @@ each wrapper checks.
 
 Settings, crossing to core: ``cfg_loaded`` (a bundle has arrived since the
 core reset), ``cfg_commit[7:0]``, ``cfg_window[15:0]``, ``cfg_mode[1:0]``
-(the newest bundle received). The intake copies them at each block boundary
-and returns ``cfg_take`` (one cycle) with the values taken in
-``use_commit``, ``use_window`` and ``use_mode``, which the crossing reports to
-the ring side.
+(the newest bundle received), ``cfg_fresh`` and ``cfg_stale``. The intake
+copies the settings into each beam at the edge that takes it. When a block's
+beam 0 leaves the intake's queue, which is later than the take while the
+intake pads a column or the block waits for a symbol bank, the intake returns
+``cfg_take`` (one cycle) with that beam's settings in ``use_commit``,
+``use_window`` and ``use_mode``, and the crossing reports them to the ring
+side.
+
+A bundle is fresh from its capture in the core until the next capture or
+ring reset, which ``cfg_stale`` marks. Each queued beam keeps the mark with
+its settings, and ``use_fresh`` tells the crossing whether the block's
+settings were still fresh when its report left. The registers clear
+CFG_PENDING only on a fresh report whose number equals the held one, so a
+block that took an older bundle with the same number (after a ring reset or
+256 COMMITs) leaves it set.
 
 Events, core to crossing: one-cycle pulses ``ev_column``, ``ev_framing``
 (from the intake), ``ev_coded``, ``ev_uncoded``, ``ev_packet`` (from the
@@ -272,11 +283,14 @@ block into tables before the lanes need them. Its reciprocal units are sized
 from that budget: three units at two lanes take 308 cycles for a typical
 full block and 460 when all 64 symbols are used.
 
-Sparse blocks are limited by the bank read (256 cycles), not by the lanes.
-An uncoded packet is 322 words, so the packet port is busy for at most 322 of
-every 768 cycles at two lanes. A coded payload is at most 238 words, which
-the output fill writes through one port in the 768 cycles of a block with
-small FIFOs ahead of it.
+Sparse blocks are limited by the lane feeder, which reads a bank at about
+two beams in three cycles because its four raw-field credits come back one
+for each field that the output fill takes. An empty block takes 384 cycles
+at two lanes (192 a column) and a block of one return a beam about 470, well
+within the 768 cycles of a full block. An uncoded packet is 322 words, so the
+packet port is busy for at most 322 of every 768 cycles at two lanes. A coded
+payload is at most 238 words, which the output fill writes through one port
+in the 768 cycles of a block with small FIFOs ahead of it.
 
 The testbench's workload measures the rate (``FIGURE column_cycles``) over
 full three-return columns from the start of block 3, so that the start-up

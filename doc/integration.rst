@@ -255,7 +255,7 @@ specification (Interface, Resets), and the minimum pulses in its port table
      - two flip-flops on ``clk_core``
      - The data path restarts empty and the block number returns to 0. The
        ring side keeps its settings and counters. ``ret_ready`` rises once
-       the core has loaded the last committed settings, and the first packet
+       the core has loaded the held bundle of settings, and the first packet
        word is the restart word.
    * - ``rst_ring_n``
      - 16 ``clk_ring`` cycles

@@ -142,25 +142,24 @@ falling and the domain entering reset is discarded by the reset.
 ``rst_core_n`` alone
    The data path restarts empty: the previous firing is forgotten, every
    partly sent packet is dropped and the block number returns to 0. The ring
-   side keeps its settings, status and counters. Events of about the last 70
-   ``clk_core`` cycles before the reset may be lost, and none is counted
-   twice. After the reset the core
-   asks the ring side for the last committed settings, loads them, and only
-   then raises ``ret_ready``. The first packet word after the reset is the
-   restart word (see below), and the first block packet carries the RESTART
-   flag.
+   side keeps its settings, status and counters. Events of at most the last
+   70 ``clk_core`` cycles before ``rst_core_n`` falls may be lost, and none is
+   counted twice. After the reset the core asks the ring side to resend the
+   held bundle of settings, loads it, and only then raises ``ret_ready``. The
+   first packet word after the reset is the restart word (see below), and the
+   first block packet carries the RESTART flag.
 
 ``rst_ring_n`` alone
    The ring node and the registers return to their reset values, a frame
    held in the node is dropped, and the node drops input bytes until it sees
    ``ring_in_first``. The reset values of the settings are sent to the core as
-   if committed, with commit number 0, and ``CFG_PENDING`` reads 1 until the
-   core reports that it has taken them. The data path keeps running and takes
-   the reset settings at the first block boundary at least 40 ns after the
-   ring domain leaves reset. Events while the ring side
-   is in reset, or just before it, are not counted. Events from 40 ns after
-   the ring domain leaves reset are counted, and those in between may or may
-   not be.
+   if committed, with commit number 0, and ``CFG_PENDING`` reads 1 until a
+   block that took them reports. The data path keeps running and takes the
+   reset settings at the first block boundary at least 40 ns after the ring
+   domain leaves reset. Events just before the ring reset, and during it until
+   20 ns before the ring domain leaves reset, are not counted. Events from then
+   until 40 ns after the ring domain leaves reset may or may not be counted,
+   and later ones are counted.
 
 Both resets together
    As both of the above. The core loads the ring side's reset settings
@@ -182,9 +181,10 @@ Column framing
    ``ret_first`` set that arrives at beam position 1 to 127 ends the column
    early: the intake first completes the column with empty beams (count 0),
    which are processed exactly as received beams, including the write to the
-   previous-firing store, and counts one framing error. ``ret_ready`` is low
-   while the intake inserts these beams. The beam with ``ret_first`` then
-   becomes beam 0 of the next column.
+   previous-firing store, and counts one framing error. It inserts them at
+   one a cycle, and until it has inserted them it takes at most two more beams
+   after the one with ``ret_first``. The beam with ``ret_first`` then becomes
+   beam 0 of the next column.
 
 Block boundary
    The block boundary of block ``n`` is the rising edge of ``clk_core`` at
@@ -442,7 +442,7 @@ MB-CN-01, MB-CN-02 and MB-RC-02 to MB-RC-04).
      - CONTROL
      - WO
      - 0
-     - [0] COMMIT: writing 1 checks and commits the pending settings
+     - [0] COMMIT: writing 1 checks and commits the pending settings. Reads 0.
    * - 0x0C
      - STATUS
      - RO, W1C
@@ -513,22 +513,32 @@ Settings
    values set CFG_ERROR and change nothing else. The held bundle goes to the
    core whenever the crossing is idle, a newer bundle after an older one. The
    core applies the newest bundle that it has received at its next block
-   boundary, and reports the number and values back, which WINDOW, MODE and
-   COMMITS[15:8] show. CFG_PENDING is set by a valid COMMIT and by the ring
-   reset, and cleared by a report whose number equals COMMITS[7:0]; a COMMIT
-   in the cycle of such a report leaves it set.
+   boundary. When beam 0 of a block leaves the intake's queue, the core
+   reports the number and values that the block took. That is a few
+   ``clk_core`` cycles after the block boundary, or later while the intake
+   pads a column or the block waits for a symbol bank. WINDOW, MODE and
+   COMMITS[15:8] show the report within 40 ``clk_ring`` cycles. CFG_PENDING
+   is set by a valid COMMIT and by the ring reset. It is cleared by the report
+   of a block that took the newest held bundle (the reset settings after a
+   ring reset, otherwise those of the last valid COMMIT), within the same 40
+   cycles. A report of an older bundle leaves it set, even one whose number
+   equals COMMITS[7:0] because a ring reset or 256 COMMITs came between. A
+   COMMIT in the cycle of a report that would clear CFG_PENDING leaves it set.
 
 COMMIT against a block boundary
    A COMMIT whose frame's last byte is taken on ``ring_in`` at least 40 ns
-   before a block boundary, with no other COMMIT in the 100 ns before it, is
-   applied at that boundary. The path is two ``clk_ring`` cycles to the
-   crossing request, at most four ``clk_core`` cycles through the
-   synchronizer to the staging register, and one more into the intake, so
-   26.25 ns at most. One taken after the boundary is applied at a
-   later one. Between the two, either can happen, and the block takes the
-   old or the new settings whole. A COMMIT while CFG_PENDING is set replaces
-   the waiting bundle: the core may have already taken the older one, and
-   then takes the newer one at a later boundary.
+   before a block boundary, with no other COMMIT and with ``rst_core_n`` high
+   throughout the 100 ns before it, is applied at that boundary. Any other
+   COMMIT is applied at the latest at the first block boundary at least 100 ns
+   after it, and every block takes the older or the newer settings whole. The
+   path is two ``clk_ring`` cycles to the crossing request, at most four
+   ``clk_core`` cycles through the synchronizer to the staging register, and
+   one more into the intake, so 26.25 ns at most. The crossing carries one
+   bundle at a time, and a bundle already on its way (an earlier COMMIT, or
+   the held bundle that the ring side resends after a core reset) can hold a
+   COMMIT back, which then reaches the core within 75 ns. A COMMIT while
+   CFG_PENDING is set replaces the waiting bundle: the core may have already
+   taken the older one, and then takes the newer one at a later boundary.
 
 Requests that meet
 ------------------
@@ -544,9 +554,8 @@ Requests that meet
        cycles; they never fall in one cycle.
    * - Symbol bank hand-off
      - The intake writes a bank only after the lanes or the uncoded send have
-       finished reading it. Until then the first beams of the block that needs
-       it wait in the intake, ``ret_ready`` falls within two beams, and no
-       beam is lost.
+       finished reading it. Until the bank is free the intake takes at most
+       beams 0 to 2 of the block that needs it, and no beam is lost.
    * - Output bank hand-off
      - A coded block starts only when its output bank is free, after the
        packet it held has been sent.
