@@ -299,6 +299,12 @@ def find_noisy_block(rng, column, previous_column, target):
 
 # cases
 
+# Beams of a block offered before its hold marker, 32 + the block's number. The
+# intake takes at most beams 0 to 2 of them while the block waits for a symbol bank.
+WAITING_BEAMS = 8
+WAITING_MARKER = 32
+
+
 class Case:
     """One run's beam entries and its segments.
 
@@ -333,6 +339,12 @@ class Case:
         self.entries.append(("end",))
         self.segments.append([])
         self.variants.append([lambda n: RESET_SETTINGS])
+
+
+def waiting_block(case, number, beams):
+    case.beams(beams[:WAITING_BEAMS])
+    case.marker(WAITING_MARKER + number)
+    case.beams(beams[WAITING_BEAMS:])
 
 
 def schedule(table):
@@ -518,15 +530,20 @@ def core_reset():
 def ring_reset():
     rng = random.Random(18)
     case = Case("ring_reset")
-    for block in range(11):
-        if block in (0, 1, 2, 5, 6, 7, 8, 9):
+    for block in range(19):
+        if block in (0, 1, 2, 5, 6, 7, 8, 9, 11, 12, 13, 15, 16, 17):
             case.marker(block)
-        case.beams(block_of(rng, 2 * block, smooth_column, counts=counts_two, jitter=window_jitter))
+        beams = block_of(rng, 2 * block, smooth_column, counts=counts_two, jitter=window_jitter)
+        if block in (11, 15):
+            waiting_block(case, block, beams)
+        else:
+            case.beams(beams)
     held = model.Settings(1, 700, 1)
     case.settings(schedule([(0, model.Settings(1, 40, 0)), (2, RESET_SETTINGS), (6, model.Settings(1, 90, 0)),
-                            (8, RESET_SETTINGS), (9, held)]))
+                            (8, RESET_SETTINGS), (9, model.Settings(1, 500, 1)), (12, model.Settings(1, 256, 0)),
+                            (13, model.Settings(0, 3000, 1)), (16, RESET_SETTINGS), (17, held)]))
 
-    # Both resets cut block 9's uncoded packet. The core must take the ring's reset settings,
+    # Both resets cut block 17's uncoded packet. The core must take the ring's reset settings,
     # not the ones it held, and the counters then hold this segment's events alone.
     case.new_segment()
     case.beams(block_of(rng, 22, smooth_column, counts=counts_two, jitter=window_jitter))
@@ -552,20 +569,28 @@ def regs():
 def commit():
     rng = random.Random(20)
     case = Case("commit")
-    for block in range(10):
-        if block in (1, 2, 3, 4, 5, 6, 7, 9):
+    for block in range(14):
+        if block in (1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12, 13):
             case.marker(block)
-        case.beams(block_of(rng, 2 * block, smooth_column, jitter=window_jitter))
+        beams = block_of(rng, 2 * block, smooth_column, jitter=window_jitter)
+        if block == 12:
+            waiting_block(case, block, beams)
+        else:
+            case.beams(beams)
     first = model.Settings(1, 16, 0)
     second = model.Settings(2, 300, 0)
     third = model.Settings(3, 1000, 0)
     fourth = model.Settings(4, 2, 0)
     last_of_burst = model.Settings(9, 77, 0)
+    uncoded = model.Settings(10, 300, 1)
+    waiting = model.Settings(11, 104, 1)
+    wrapped = model.Settings(11, 2255, 1)
     variants = []
     for at_four in (first, second):
         for at_seven in (third, fourth):
             variants.append(schedule([(2, first), (4, at_four), (5, second), (6, third), (7, at_seven),
-                                      (8, fourth), (9, last_of_burst)]))
+                                      (8, fourth), (9, last_of_burst), (10, uncoded), (12, waiting),
+                                      (13, wrapped)]))
     case.settings(*variants)
     return case
 

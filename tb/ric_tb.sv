@@ -343,6 +343,7 @@ module ric_tb;
   bit marker_released [64];
   bit marker_taken [64];
   realtime marker_taken_time [64];
+  int marker_taken_beams [64];
   int ret_gap_percent = 0;
   int ret_long_gap_permille = 0;
   int ret_long_gap_shortest = 100;
@@ -361,6 +362,7 @@ module ric_tb;
       marker_released[m] = 1'b0;
       marker_taken[m] = 1'b0;
       marker_taken_time[m] = 0;
+      marker_taken_beams[m] = 0;
     end
   end
 
@@ -374,6 +376,7 @@ module ric_tb;
     if (pending_marker >= 0) begin
       marker_taken[pending_marker] = 1'b1;
       marker_taken_time[pending_marker] = $realtime;
+      marker_taken_beams[pending_marker] = beams_accepted;
       pending_marker = -1;
     end
   endfunction

@@ -64,7 +64,7 @@ task automatic configure_run();
     "ring_reset": begin
       ring_period_ns = 10.03;
       ring_phase_ns = 0.61;
-      watchdog_ns = 60000.0;
+      watchdog_ns = 150000.0;
     end
     "regs": begin
       ring_phase_ns = 4.44;
@@ -73,7 +73,7 @@ task automatic configure_run();
     "commit": begin
       ring_period_ns = 9.98;
       ring_phase_ns = 3.9;
-      watchdog_ns = 40000.0;
+      watchdog_ns = 120000.0;
     end
     "counters": begin
       ring_period_ns = 10.02;
@@ -106,6 +106,9 @@ task automatic run_test();
   endcase
 endtask
 
+// Marker 32 + n stops the stream eight beams into block n, which then waits in the intake
+localparam int WAITING_MARKER = 32;
+
 // common steps of the runs
 task automatic commit_before_marker(input int marker);
   realtime taken;
@@ -113,6 +116,32 @@ task automatic commit_before_marker(input int marker);
   commit_response();
   wait_until(taken + 160.0);
   release_marker(marker);
+endtask
+
+// COMMITs back to back with the ring at full rate, then their responses
+task automatic commit_burst(input int count);
+  int gaps = ring_gap_percent;
+  int ready = ring_ready_percent;
+
+  ring_gap_percent = 0;
+  ring_ready_percent = 100;
+  for (int i = 0; i < count; i++) ring_send({32'h1, ADDRESS_CONTROL, 8'h40});
+  for (int i = 0; i < count; i++) commit_response();
+  ring_gap_percent = gaps;
+  ring_ready_percent = ready;
+endtask
+
+// block in the intake, held there by both busy symbol banks, with at most its beams 0 to 2 taken
+task automatic expect_block_waiting(input int block, input string what);
+  int taken;
+
+  wait_marker_taken(block);
+  repeat (300) @(posedge clk_core);
+  taken = beams_accepted - marker_taken_beams[block] + 1;
+  if (ret_ready || taken > 3)
+    fail($sformatf("%s: block %0d is not waiting in the intake for a symbol bank, %0d of its beams taken",
+                   what, block, taken));
+  $display("%s: block %0d waits in the intake with %0d beams taken", what, block, taken);
 endtask
 
 task automatic wait_packets_at_least(input int packets, input int cycles, input string what);
@@ -410,10 +439,12 @@ task automatic test_core_reset();
   finish_run('{});
 endtask
 
-// ring_reset: rst_ring_n alone in mid-frame, twice, then across the start of a block, and
-// both resets together in mid-packet
+// ring_reset: rst_ring_n alone in mid-frame, twice, then across the start of a block, then with
+// a block waiting in the intake on a bundle whose number comes round again, and both resets
+// together in mid-packet
 task automatic test_ring_reset();
   realtime ring_up;
+  realtime resumed;
   int bytes;
   longint start;
 
@@ -496,18 +527,76 @@ task automatic test_ring_reset();
   wait_settings_taken("reports after the third ring reset");
   expect_settings(16'd256, 2'd0, 16'd256, 2'd0, 16'h0000, 2'd0, "settings after the third ring reset");
 
-  // Both resets fall together in block 9's uncoded packet, and the core's ends long before the
+  // Uncoded blocks 9 and 10 keep both symbol banks while the hub waits, so block 11 waits in the
+  // intake with COMMIT 1. After a ring reset a COMMIT of the reset values is number 1 again. The
+  // report of block 11 must not clear CFG_PENDING, because no block has taken the new bundle.
+  reg_write(ADDRESS_NEXT_WINDOW, 32'd500);
+  reg_write(ADDRESS_NEXT_MODE, 32'd1);
+  commit_before_marker(9);
+  wait_marker_taken(9);
+  pkt_hold = 1'b1;
+  release_marker(11);
+  expect_block_waiting(11, "ring_reset");
+  ring_reset_fall();
+  while (!ring_held) @(posedge clk_ring);
+  ring_reset_rise(16);
+  wait_ring_up();
+  expect_settings(16'd256, 2'd0, 16'd256, 2'd0, 16'h0000, 2'd1, "ring reset with block 11 waiting");
+  reg_write(ADDRESS_CONTROL, 32'd1);
+  expect_settings(16'd256, 2'd0, 16'd256, 2'd0, 16'h0001, 2'd1, "COMMIT 1 after the ring reset");
+  pkt_hold = 1'b0;
+  resumed = $realtime;
+  wait_packets_at_least(11, 8000, "ring_reset: block 9 after the hub resumes");
+  wait_until(resumed + 3000.0);
+  expect_settings(16'd256, 2'd0, 16'd500, 2'd1, 16'h0101, 2'd1, "report of block 11, which took the older COMMIT 1");
+  release_marker(WAITING_MARKER + 11);
+  release_marker(12);
+  wait_marker_taken(12);
+  wait_settings_taken("COMMIT 1 after the ring reset");
+  expect_settings(16'd256, 2'd0, 16'd256, 2'd0, 16'h0101, 2'd0, "block 12 took COMMIT 1 after the ring reset");
+
+  // Blocks 13 to 15 take COMMIT 0, the 256th since the ring reset, and block 15 waits in the
+  // intake. The ring reset then sends its reset settings, also as number 0.
+  reg_write(ADDRESS_NEXT_WINDOW, 32'd3000);
+  reg_write(ADDRESS_NEXT_MODE, 32'd1);
+  commit_burst(255);
+  expect_settings(16'd3000, 2'd1, 16'd256, 2'd0, 16'h0100, 2'd1, "255 COMMITs after COMMIT 1");
+  wait_until($realtime + 160.0);
+  release_marker(13);
+  wait_marker_taken(13);
+  pkt_hold = 1'b1;
+  wait_settings_taken("COMMIT 0 after the number wraps");
+  expect_settings(16'd3000, 2'd1, 16'd3000, 2'd1, 16'h0000, 2'd0, "COMMIT 0 taken after the number wraps");
+  release_marker(15);
+  expect_block_waiting(15, "ring_reset");
+  ring_reset_fall();
+  while (!ring_held) @(posedge clk_ring);
+  ring_reset_rise(16);
+  wait_ring_up();
+  expect_settings(16'd256, 2'd0, 16'd256, 2'd0, 16'h0000, 2'd1, "ring reset with block 15 waiting");
+  pkt_hold = 1'b0;
+  resumed = $realtime;
+  wait_packets_at_least(15, 8000, "ring_reset: block 13 after the hub resumes");
+  wait_until(resumed + 3000.0);
+  expect_settings(16'd256, 2'd0, 16'd3000, 2'd1, 16'h0000, 2'd1, "report of block 15, which took the older COMMIT 0");
+  release_marker(WAITING_MARKER + 15);
+  release_marker(16);
+  wait_marker_taken(16);
+  wait_settings_taken("reset settings after the fourth ring reset");
+  expect_settings(16'd256, 2'd0, 16'd256, 2'd0, 16'h0000, 2'd0, "block 16 took the reset settings");
+
+  // Both resets fall together in block 17's uncoded packet, and the core's ends long before the
   // ring's. The core must then wait for the ring's reset settings rather than keep WINDOW 700
   // and MODE 1. The restart word waits until the ring side is up, so that every event of the
   // new segment is counted.
   reg_write(ADDRESS_NEXT_WINDOW, 32'd700);
   reg_write(ADDRESS_NEXT_MODE, 32'd1);
-  commit_before_marker(9);
-  wait_marker_taken(9);
+  commit_before_marker(17);
+  wait_marker_taken(17);
   start = core_cycle;
-  while (!(segment_packets >= 10 && packet_words >= 100)) begin
+  while (!(segment_packets >= 18 && packet_words >= 100)) begin
     @(posedge clk_core);
-    if (core_cycle - start > 8000) fail("ring_reset: block 9 not sent");
+    if (core_cycle - start > 8000) fail("ring_reset: block 17 not sent");
   end
   if (driver_finished) fail("ring_reset: the traffic ended before both resets");
   pkt_hold = 1'b1;
@@ -701,9 +790,10 @@ task automatic test_regs();
   $finish;
 endtask
 
-// commit: COMMITs before, at and after block boundaries
+// commit: COMMITs before, at and after block boundaries, and 256 COMMITs while a block waits
 task automatic test_commit();
   realtime taken [4];
+  realtime resumed;
   int frames;
 
   pkt_ready_percent = 90;
@@ -774,10 +864,36 @@ task automatic test_commit();
   ring_gap_percent = 30;
   wait_until(ring_frame_time[(frames + 8) % 4096] + 160.0);
   release_marker(9);
+  wait_marker_taken(9);
+  wait_settings_taken("last COMMIT of the burst");
+  expect_settings(16'd77, 2'd0, 16'd77, 2'd0, 16'h0909, 2'd0, "settings after the last COMMIT of the burst");
 
-  wait_packets(4000, "commit traffic");
-  wait_settings_taken("last COMMIT");
-  expect_settings(16'd77, 2'd0, 16'd77, 2'd0, 16'h0909, 2'd0, "settings after the last COMMIT");
+  // Uncoded blocks 10 and 11 keep both symbol banks while the hub waits, and block 12 waits in
+  // the intake with COMMIT 11. After 256 more COMMITs the number is 11 again, and the report of
+  // block 12 must not clear CFG_PENDING. Block 13 then takes the newest bundle.
+  reg_write(ADDRESS_NEXT_WINDOW, 32'd300);
+  reg_write(ADDRESS_NEXT_MODE, 32'd1);
+  commit_before_marker(10);
+  wait_marker_taken(10);
+  pkt_hold = 1'b1;
+  release_marker(11);
+  wait_marker_taken(11);
+  reg_write(ADDRESS_NEXT_WINDOW, 32'd104);
+  commit_before_marker(12);
+  expect_block_waiting(12, "commit");
+  reg_write(ADDRESS_NEXT_WINDOW, 32'd2255);
+  commit_burst(256);
+  expect_settings(16'd2255, 2'd1, 16'd300, 2'd1, 16'h0A0B, 2'd1, "256 COMMITs with block 12 waiting");
+  pkt_hold = 1'b0;
+  resumed = $realtime;
+  wait_packets_at_least(12, 8000, "commit: block 10 after the hub resumes");
+  wait_until(resumed + 3000.0);
+  expect_settings(16'd2255, 2'd1, 16'd104, 2'd1, 16'h0B0B, 2'd1, "report of block 12, which took the older COMMIT 11");
+  release_marker(WAITING_MARKER + 12);
+  release_marker(13);
+  wait_marker_taken(13);
+  wait_settings_taken("COMMIT 11 after 256 COMMITs");
+  expect_settings(16'd2255, 2'd1, 16'd2255, 2'd1, 16'h0B0B, 2'd0, "block 13 took the newest COMMIT 11");
   finish_run('{});
 endtask
 
