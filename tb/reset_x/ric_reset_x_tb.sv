@@ -15,6 +15,7 @@ module ric_reset_x_tb;
   localparam int RUN_CORE_CYCLES = 600;
   localparam int ALONE_CORE_CYCLES = 400;
   localparam int TRAFFIC_CORE_CYCLES = 4000;
+  localparam int TRAFFIC_PACKETS = 3;
   localparam int RING_WAIT_CYCLES = 100;
   localparam int HUB_WAIT_CYCLES = 50;
   localparam int FAULTS_SHOWN = 20;
@@ -293,6 +294,24 @@ module ric_reset_x_tb;
     end
   end
 
+  // Beams and packet words for the comparison with the model, by core
+  // segment. A segment starts as rst_core_n rises. A beam taken while the pin
+  // is low is left out, because the reset discards it.
+  int segment = -1;
+
+  always @(posedge rst_core_n) begin
+    segment++;
+  end
+
+  always @(posedge clk_core) begin
+    if (ret_valid === 1'b1 && ret_ready === 1'b1 && rst_core_n === 1'b1) begin
+      $display("BEAM %0d %0d %0d %012h %06h", segment, ret_first, ret_count, ret_range, ret_intensity);
+    end
+    if (pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
+      $display("WORD %0d %0d %016h", segment, pkt_last, pkt_data);
+    end
+  end
+
   always @(negedge clk_ring) begin
     if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
       bytes_returned++;
@@ -416,10 +435,10 @@ module ric_reset_x_tb;
     repeat (RUN_CORE_CYCLES) @(posedge clk_core);
     expect_restart(ready_before, restart_before);
 
-    // a first block with no previous firing
+    // a first block with no previous firing, and coded blocks behind it
     begin_phase("traffic");
     beams_on = 1'b1;
-    wait_packets(1, TRAFFIC_CORE_CYCLES, "traffic after both resets");
+    wait_packets(TRAFFIC_PACKETS, TRAFFIC_CORE_CYCLES, "traffic after both resets");
 
     // core alone, in the middle of a packet and with a ring read across it
     begin_phase("core-alone");

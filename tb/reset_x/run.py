@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of ric in Icarus Verilog."""
+"""Four-state reset simulation of ric in Icarus Verilog, with its packets checked against the model."""
 
 import argparse
 import json
@@ -10,6 +10,10 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent.parent / "model"))
+
+import ric_model as model  # noqa: E402
+
 TOP = "ric_reset_x_tb"
 HARNESS = [HERE / "ric_reset_x_tb.sv", HERE / "icg_cell.sv"]
 
@@ -35,8 +39,21 @@ KNOWN_LINES = [re.compile(r"^PHASE \S+ from [0-9.]+ ns$"), re.compile(r"^FAULT "
                re.compile(r"^CLEAR [0-9.]+ ns phase \S+: \S+$"),
                re.compile(r"^TRAFFIC beams \d+ packet words \d+ block packets \d+ restart words \d+"
                           r" ring bytes returned \d+$")]
+BEAM_LINE = re.compile(r"^BEAM (\d+) ([01]) ([0-3]) ([0-9a-f]{12}) ([0-9a-f]{6})$")
+WORD_LINE = re.compile(r"^WORD (\d+) ([01]) (\S{16})$")
 ASSERTION_LINE = re.compile(r"^(ERROR|WARNING|FATAL|INFO): ")
 ASSERTION_PLACE = re.compile(r"^\s+Time: \d+ +Scope: ")
+
+# coded block packets that must arrive whole and equal the model's
+CODED_PACKETS_MIN = 3
+
+
+def design_lanes(root):
+    package = root / "rtl" / "ric_pkg.sv"
+    found = re.findall(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read_text(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{package}: expected one 'localparam int LANES = N;', found {len(found)}")
+    return int(found[0])
 
 
 def sources(root):
@@ -103,6 +120,8 @@ def judge(lines, returncode):
             if ASSERTION_LINE.match(line):
                 assertions += 1
             continue
+        if BEAM_LINE.match(line) or WORD_LINE.match(line):
+            continue
         if any(pattern.match(line) for pattern in KNOWN_LINES):
             if line.startswith("FAULT"):
                 problems.append(line)
@@ -129,6 +148,56 @@ def judge(lines, returncode):
         if name not in OUTPUTS:
             problems.append(f"unexpected output {name}")
     return problems
+
+
+# The words of each core segment must be a prefix of the model's stream for the
+# beams of that segment, since a core reset may cut the last packet short.
+def compare_with_model(lines, lanes):
+    problems = []
+    beams = {}
+    words = {}
+    for line in lines:
+        beam = BEAM_LINE.match(line)
+        if beam:
+            beams.setdefault(int(beam.group(1)), []).append(
+                model.Beam.from_port(int(beam.group(2)), int(beam.group(3)), int(beam.group(4), 16),
+                                     int(beam.group(5), 16)))
+            continue
+        word = WORD_LINE.match(line)
+        if word:
+            words.setdefault(int(word.group(1)), []).append((word.group(3), word.group(2) == "1"))
+
+    coded_packets = 0
+    summary = []
+    for segment in sorted(set(beams) | set(words)):
+        session = model.encode_session(beams.get(segment, []), lanes)
+        expected = [(data, last, number, index) for number, packet in enumerate(session.packets)
+                    for index, (data, last) in enumerate(packet)]
+        received = words.get(segment, [])
+        if len(received) > len(expected):
+            problems.append(f"segment {segment}: {len(received)} packet words, the model sends {len(expected)}")
+        for position, ((data, last), (model_data, model_last, number, index)) in enumerate(zip(received, expected)):
+            if data != f"{model_data:016x}" or last != model_last:
+                problems.append(f"segment {segment} packet {number} word {index}: last {int(last)} data {data},"
+                                f" the model sends last {int(model_last)} data {model_data:016x}")
+                received = received[:position]
+                break
+
+        whole = 0
+        end = 0
+        for packet in session.packets:
+            end += len(packet)
+            if end > len(received):
+                break
+            whole += 1
+            if packet[0][0] & 0xFF == model.KIND_CODED:
+                coded_packets += 1
+        summary.append(f"segment {segment}: {len(beams.get(segment, []))} beams, {whole} packets whole"
+                       f" and {len(received)} words equal to the model")
+
+    if coded_packets < CODED_PACKETS_MIN:
+        problems.append(f"{coded_packets} coded packets compared whole with the model, fewer than {CODED_PACKETS_MIN}")
+    return problems, summary, coded_packets
 
 
 def main():
@@ -172,15 +241,24 @@ def main():
     (out / "simulation.log").write_text(output)
     lines = output.splitlines()
     for line in lines:
-        print(line)
+        if not (BEAM_LINE.match(line) or WORD_LINE.match(line)):
+            print(line)
 
     problems = judge(lines, result.returncode)
+    try:
+        compared, summary, coded_packets = compare_with_model(lines, design_lanes(root))
+    except (OSError, ValueError, AssertionError) as error:
+        compared, summary, coded_packets = [f"model comparison: {error}"], [], 0
+    for line in summary:
+        print(line)
+    problems += compared
     if problems:
         print(f"reset_x: FAIL: {len(problems)} problems")
         for line in problems[:30]:
             print(f"  {line}")
         return 1
-    print(f"reset_x: PASS: {len(OUTPUTS)} outputs known after reset, handshakes low in reset")
+    print(f"reset_x: PASS: {len(OUTPUTS)} outputs known after reset, handshakes low in reset,"
+          f" {coded_packets} coded packets equal to the model's")
     return 0
 
 
