@@ -35,6 +35,12 @@ kept.
        355 packet words, 2 restart words, 18 ring bytes, 33 s
      - ``out_valid`` reset removed: ``pkt_valid is x``, ``RESET_X FAIL 9
        faults 3 outputs failed``
+   * - Packets of the four-state run against the model (``tb/reset_x/run.py``
+       since ff6232c)
+     - RTL of e1d23a5: ``4 coded packets equal to the model's``, 17 s
+     - RTL of 4bc7f0b, whose rotation index Icarus reads as unknown:
+       ``segment 0 packet 1 word 18: ... data 0000000048cb4285, the model
+       sends ... 0000000000d8f8c7``, no coded packet equal
    * - Scan shift (``tb/scan/run_scan.py``)
      - chains 0 to 6 of 1,516 flops and chain 7 of 354, lengths traced and
        measured equal, parity 0, 230 s
