@@ -140,6 +140,23 @@ foreach name $names {
       lappend kept [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] $rect [$guide isCongested]]
     }
   }
+  # The global router's rounds against overflow can put a net of the
+  # clock's layer range wholly below it, with no overflow left near it
+  # (one of 163 nets, the rest of its tree on M6 and M7). Such a route is
+  # lifted onto the trunk layers by direction, M2 and M4 to M6 and M3 and
+  # M5 to M7, and the pins' windows join it as for every other net.
+  if {![llength $kept] && ![within_one_reach $net]} {
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getRoutingLevel] < 2 || [$layer getName] in $trunk_layers} {
+        continue
+      }
+      set lifted [expr {[$layer getDirection] eq "HORIZONTAL" ? [lindex $trunk_layers 0] : [lindex $trunk_layers 1]}]
+      set box [$guide getBox]
+      lappend kept [list $lifted $lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0]
+    }
+    puts "trunk route: $name has no global route on [join $trunk_layers " and "], [llength $kept] guides lifted onto them"
+  }
   # The global router gives no trunk guide to a net whose pins share a
   # GCell, such as a tree's root buffer placed beside its tap. Where every
   # pin lies within one pin's reach the net routes in its windows alone,
