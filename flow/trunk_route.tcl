@@ -202,26 +202,58 @@ proc clash {a b} {
   }
   return 0
 }
+# Nets that one router marker named together stay together
+set bound {}
+proc units_of {names} {
+  set unit_of {}
+  foreach name $names {
+    dict set unit_of $name [list $name]
+  }
+  foreach pair $::bound {
+    set members [lmap name $pair {expr {[dict exists $unit_of $name] ? $name : [continue]}}]
+    if {[llength $members] < 2} {
+      continue
+    }
+    set merged {}
+    foreach name $members {
+      lappend merged {*}[dict get $unit_of $name]
+    }
+    set merged [lsort -unique $merged]
+    foreach name $merged {
+      dict set unit_of $name $merged
+    }
+  }
+  set units {}
+  foreach name $names {
+    set unit [dict get $unit_of $name]
+    if {$unit ni $units} {
+      lappend units $unit
+    }
+  }
+  return $units
+}
 proc groups_of {names} {
   set groups {}
-  foreach name $names {
+  foreach unit [units_of $names] {
     set placed 0
     for {set g 0} {$g < [llength $groups]} {incr g} {
       set free 1
-      foreach other [lindex $groups $g] {
-        if {[clash $name $other] || [clash $other $name]} {
-          set free 0
-          break
+      foreach name $unit {
+        foreach other [lindex $groups $g] {
+          if {[clash $name $other] || [clash $other $name]} {
+            set free 0
+            break
+          }
         }
       }
       if {$free} {
-        lset groups $g [concat [lindex $groups $g] [list $name]]
+        lset groups $g [concat [lindex $groups $g] $unit]
         set placed 1
         break
       }
     }
     if {!$placed} {
-      lappend groups [list $name]
+      lappend groups $unit
     }
   }
   return $groups
@@ -243,6 +275,13 @@ proc route_group {group} {
   }
   set stream [open $::env(OBJECTS_DIR)/5_1_trunk_marked_$::calls.txt]
   set marked [split [string trim [read $stream]] "\n"]
+  close $stream
+  set stream [open $::env(OBJECTS_DIR)/5_1_trunk_bound_$::calls.txt]
+  foreach pair [split [string trim [read $stream]] "\n"] {
+    if {[llength $pair] > 1} {
+      lappend ::bound $pair
+    }
+  }
   close $stream
   return [lmap name $marked {expr {$name eq "" ? [continue] : $name}}]
 }

@@ -67,27 +67,41 @@ detailed_route -verbose 1 -droute_end_iter $iterations -output_drc $report
 foreach obstruction $blocks {
   odb::dbObstruction_destroy $obstruction
 }
-# Nets of the group that a marker names go to the next round
+# Nets of the group that a marker names go to the next round. A held trunk
+# net that the marker names too goes with them, in the same call, since its
+# fixed wiring can leave the group's net no way round (a short at a split
+# buffer's pins).
 set left [markers $report]
 set marked {}
+set pairs {}
 set stream [open $report]
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     set named 0
+    set trunk {}
     foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name in $group} {
-        dict set marked $name 1
-        set named 1
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $windows $name]} {
+        lappend trunk $name
+        set named [expr {$named || $name in $group}]
       }
     }
     if {!$named} {
       error "a marker of call $call names no net of its group: $line ($report)"
+    }
+    foreach name $trunk {
+      dict set marked $name 1
+    }
+    if {[llength [lsort -unique $trunk]] > 1} {
+      lappend pairs [lsort -unique $trunk]
     }
   }
 }
 close $stream
 set stream [open $::env(OBJECTS_DIR)/5_1_trunk_marked_$call.txt w]
 puts -nonewline $stream [join [dict keys $marked] "\n"]
+close $stream
+set stream [open $::env(OBJECTS_DIR)/5_1_trunk_bound_$call.txt w]
+puts -nonewline $stream [join $pairs "\n"]
 close $stream
 puts "trunk route: call $call ends with $left router markers on [dict size $marked] nets"
 foreach name $group {
