@@ -48,7 +48,7 @@ set trunk_layers {M6 M7}
 set gap_um 0.072
 set near_um 2.0
 set area_um 0.6
-set max_rounds 4
+set max_rounds 6
 
 # A session's output goes to a log of its own beside the stage's log
 proc run_openroad {script what log} {
@@ -202,7 +202,8 @@ proc clash {a b} {
   }
   return 0
 }
-# Nets that one router marker named together stay together
+# Nets that one router marker named together stay together in every later
+# round, the partner of a named net included
 set bound {}
 proc units_of {names} {
   set unit_of {}
@@ -211,10 +212,10 @@ proc units_of {names} {
   }
   foreach pair $::bound {
     set members [lmap name $pair {expr {[dict exists $unit_of $name] ? $name : [continue]}}]
-    if {[llength $members] < 2} {
+    if {![llength $members]} {
       continue
     }
-    set merged {}
+    set merged $pair
     foreach name $members {
       lappend merged {*}[dict get $unit_of $name]
     }
