@@ -94,6 +94,7 @@ foreach name $::clock_memory_pins {
 # loads. Both halves keep the same number of stages.
 estimate_parasitics -placement
 set limit 36.0
+set split_gap 5.0
 set index 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -112,9 +113,28 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [halve $loads 1] near far
+
+  # A split buffer legalized beside the buffer it splits put their inputs,
+  # pins of one trunk net, 1 um apart: beyond pin access, and too close for
+  # the trunk route to join them on M6, which left an M2 hop of 0.7 um. It
+  # stands at least 5 um off, towards its loads.
+  set spot [middle_of $far]
+  set origin [inst_spot $inst]
+  set gap [distance $spot $origin]
+  if {$gap < $split_gap} {
+    lassign $origin origin_x origin_y
+    lassign $spot spot_x spot_y
+    set length [expr {hypot($spot_x - $origin_x, $spot_y - $origin_y)}]
+    if {$length > 0.01} {
+      set scale [expr {$split_gap / $gap}]
+      set spot [list [expr {$origin_x + ($spot_x - $origin_x) * $scale}] [expr {$origin_y + ($spot_y - $origin_y) * $scale}]]
+    } else {
+      set spot [list [expr {$origin_x + $split_gap}] $origin_y]
+    }
+  }
   set net [odb::dbNet_create $block clock_split_$index]
   $net setSigType CLOCK
-  add_clock_buffer [$inst getMaster] clock_split_${index}_buf [clear_spot [middle_of $far]] [[$inst findITerm A] getNet] $net
+  add_clock_buffer [$inst getMaster] clock_split_${index}_buf [clear_spot $spot] [[$inst findITerm A] getNet] $net
   foreach load $far {
     [lindex $load 2] connect $net
   }
