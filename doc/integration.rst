@@ -420,6 +420,14 @@ What was not checked
 * The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
   rest on 64 random runs of 20,000 cycles rather than on a proof. Our
   lockstep simulation from reset also passes on the final netlist.
+* Releases up to 1.2, and the layout of ``signoff-l10``, clear
+  CFG_PENDING on a late report of an older settings bundle whose 8-bit
+  number equals COMMITS[7:0], as after a ring reset or 256 COMMITs while a
+  block waits for a symbol bank. The RTL is mended at e1d23a5 (the
+  Settings paragraph of the interface specification states the rule), and
+  no layout with the mend is signed off yet. Their netlists code the right
+  packets: the rotation index that four-state simulators read as unknown
+  (also mended at e1d23a5) maps to the intended bit at two lanes.
 * The committed views are run A's of release 1.3 (``signoff-l10``),
   which is not signed off. Release 1.2 is signed off from one clean run,
   ``signoff-l9``, whose views are in the history at bf52d40. The whole
