@@ -439,3 +439,27 @@ slack here is an estimate.
      - 
      - 
      - 
+   * - ``signoff-l11`` (run A of release 1.3, second tree)
+     - 3c4de1e, resumed at 4c9fe0c and 4ed2d8e
+     - route ECO: it stopped there with ``DRT-1231`` (a scan-enable pin
+       without access point), after trunk-route stops on a net left below
+       M6 and M7 and on a marker between two trunk nets; no views, own
+       checks or sign-off (``runs/signoff-l11.rst``)
+     - no setup violation at global route
+     - 0
+     - +12.1 after hold repair at global route
+     - 0
+     - 0 router markers in the detailed route
+     - 
+     - 
+   * - ``trunk-split5`` trial
+     - 4ed2d8e with the split buffers 5 um off (2e4c110)
+     - clock tree to trunk route in a second clone: trunk route clean in 2
+       rounds, no low shape (``runs/signoff-l11.rst``)
+     - no setup violation at global route
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 

@@ -352,3 +352,31 @@ levels at this stage. A stronger root buffer moved the worst pin by only
 the failed check, so it has no insertion or power figures. The fix is
 still to be chosen and judged at global route, where the upper nets have
 their layers (the extended check on the global route's parasitics).
+
+The second tree: ``BUFx24`` where the tree is still slow
+--------------------------------------------------------
+
+The cause of the miss is the slow-branch split in ``flow/post_cts.tcl``:
+it hangs each split buffer on the feed of the buffer it splits, so the
+lane loop's root net, with two tree buffers, gained two more loads spread
+over the lane. After the splits the stage now estimates every tree
+buffer's net again and swaps the driver of each net over the split limit
+(36 ps) for ``BUFx24_ASAP7_75t_SL``, in two rounds, since a larger cell
+loads the net above it (3c4de1e). Placement wires overstate the upper
+nets, so this errs towards the larger cell. On the placement of
+``signoff-l11`` (the RTL of e1d23a5) it changed three buffers, and the
+second round none::
+
+    clkbuf_0_lanes\[1\].rans_lane.loop_clk at 48.5 ps of slew: now BUFx24_ASAP7_75t_SL
+    clkbuf_2_0_0_lanes\[1\].rans_lane.loop_clk at 36.1 ps of slew: now BUFx24_ASAP7_75t_SL
+    clkbuf_0_clock_tap_10 at 37.1 ps of slew: now BUFx24_ASAP7_75t_SL
+
+This is the second attempt at the clock limit on the sized tree. It is not
+judged yet: run ``signoff-l11`` stopped in the route ECO, before
+extraction (``runs/signoff-l11.rst``), so there are no extracted slews,
+power or margins for it. At the rate of the first tree's change (4.8 mW
+for about 711 buffers, 7 uW a buffer), three larger buffers add about
+0.02 mW to the clock group, a reckoning and not a measurement. On the way the run showed two faults of the trunk route and
+one of the split buffers' placement, now mended (4c9fe0c, 5057b26,
+4ed2d8e, 2e4c110), and one of the route ECO's router call, still open.
+The targets stand as in the table above for ``signoff-l10``.
