@@ -452,6 +452,18 @@ slack here is an estimate.
      - 0 router markers in the detailed route
      - 
      - 
+   * - ``eco-retry`` trial
+     - 4ed2d8e with an uncommitted retry of the route ECO
+     - route ECO on ``signoff-l11``'s build: past ``DRT-1231`` with the
+       named net unrouted, router clean, but no marker report written and
+       53 trunk nets rewired; not committed (``runs/signoff-l11.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers in the ECO's router
+     - 
+     - 
    * - ``trunk-split5`` trial
      - 4ed2d8e with the split buffers 5 um off (2e4c110)
      - clock tree to trunk route in a second clone: trunk route clean in 2

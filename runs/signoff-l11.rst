@@ -171,6 +171,30 @@ ended there:
 sign-off, and wrote no views or figures. Nothing from this run is
 committed but this record.
 
+Trial ``eco-retry``: the route ECO again, with that net unrouted
+----------------------------------------------------------------
+
+On this build, with an uncommitted change, the route ECO caught the
+router's error inside ``tee``, listed the pin, and the Makefile ran the ECO
+again in a new session, where the pin's net (``net13020``) lost its wiring
+and got the guides of a moved buffer's net. The second call passed the
+router's pin access, and its router ended with 0 violations after two
+passes (6, then 0)::
+
+    route ECO: net13020 routed again, since predict.up_left\[1\]\[4\]$_DFFE_PP_/SE had no access point
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    route ECO: 53 of 163 clock nets above the leaves rewired by the router: ...
+    Error: route_eco.tcl, 317 couldn't open ".../6_1_eco_drc.rpt": no such file or directory
+
+Two things stopped us from landing it. Run inside ``tee``, the router
+wrote no marker report at all (the trunk route's calls and the detailed
+route write an empty one when clean), so the stage could not tell its
+markers. And the router rewired 53 of the 163 trunk nets, whose layers the
+trunk check would then have to judge. The change was not committed.
+The ECO moved no buffer before its router call (``route ECO: 0 input pins
+over 76.0 ps``), so the error does not come from its own edits.
+
 What the run shows
 ------------------
 
