@@ -156,11 +156,23 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 
 # The route ECO rewrites the filled database in place before the final
 # report, on the routing's fixed count of threads; a failed ECO leaves none.
+# Its router can stop on a pin without access point (DRT-1231) on a net that
+# the ECO did not touch. A call that stopped so is followed by another, up
+# to the third, in a session of its own; it reads the pins from the earlier
+# calls' logs and routes their nets again (route_eco.tcl). Any other failure
+# ends the stage.
 # The slew ECO then rewrites the finished database, DEF and netlist in place.
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-		|| { rm -f $(RESULTS)/6_1_fill.odb; exit 1; }
+	rm -f $(LOG_DIR)/6_1_eco.log $(LOG_DIR)/6_1_eco_2.log $(LOG_DIR)/6_1_eco_3.log
+	for call in 1 2 3; do \
+		stem=6_1_eco$$([ $$call = 1 ] || echo _$$call); \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$$stem ECO_CALL=$$call \
+			&& break; \
+		if [ $$call = 3 ] || ! grep -q '^\[ERROR DRT-1231\] Pin ' $(LOG_DIR)/$$stem.log; then \
+			rm -f $(RESULTS)/6_1_fill.odb; exit 1; \
+		fi; \
+	done
 	$(ORFS) do-6_final.sdc do-6_report elapsed
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco
 

@@ -212,6 +212,42 @@ foreach layer [$tech getLayers] {
   }
 }
 set m1 [$tech findLayer M1]
+
+# Nets that an earlier call of this stage could not route: its router
+# stopped on a pin without access point (DRT-1231), on a net that the ECO
+# had not touched, and the Makefile made this call. Each earlier call's log
+# must name at least one such pin, and each pin must be a connected pin of a
+# net below the clock trunk; the net is then routed again from its pins.
+set call $::env(ECO_CALL)
+if {![string is integer -strict $call] || $call < 1} {
+  error "route ECO: call number '$call' is no positive integer"
+}
+for {set earlier 1} {$earlier < $call} {incr earlier} {
+  set log $::env(LOG_DIR)/6_1_eco[expr {$earlier == 1 ? "" : "_$earlier"}].log
+  if {![file exists $log]} {
+    error "route ECO: call $call finds no log of call $earlier ($log)"
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [lmap {line pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} $text] {set pin}]
+  if {![llength $pins]} {
+    error "route ECO: the log of call $earlier names no pin without access point ($log)"
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route ECO: $pin, named by call $earlier's DRT-1231, is no connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getName] in $trunk} {
+      error "route ECO: $pin, named by call $earlier's DRT-1231, is on the clock trunk net [$net getName]"
+    }
+    dict set reroute [$net getName] $net
+    puts "route ECO: [$net getName] routed again, since call $earlier found no access point on $pin"
+  }
+}
+
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
