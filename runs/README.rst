@@ -475,3 +475,18 @@ slack here is an estimate.
      - 
      - 
      - 
+   * - ``eco-retry2`` trial
+     - 4ed2d8e with the Makefile and route ECO of aaa7dee
+     - finish stage on ``signoff-l11``'s build: call 1 stopped on
+       ``DRT-1231`` as before, call 2 routed the named net again and ended
+       with 0 markers and its report written; final report and slew ECO
+       ran. ``check-trunk`` then failed on the known 0.716 um M2 wire of
+       ``clknet_0_clock_tap_11`` (mended by 2e4c110, not in this build)
+       (``runs/signoff-l11.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers in the ECO's router
+     - 
+     - 

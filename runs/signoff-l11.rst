@@ -195,6 +195,30 @@ trunk check would then have to judge. The change was not committed.
 The ECO moved no buffer before its router call (``route ECO: 0 input pins
 over 76.0 ps``), so the error does not come from its own edits.
 
+Trial ``eco-retry2``: the retry as committed
+--------------------------------------------
+
+The retry as committed at aaa7dee reads the pins from the stage logs of
+the earlier calls instead of catching the router's output, so the router
+runs outside ``tee``. On this build (4ed2d8e with aaa7dee's Makefile and
+``flow/route_eco.tcl``; only the finish stage was redone), call 1 stopped
+on the same pin after 6 minutes, and call 2 ended clean and wrote its
+marker report, which was empty::
+
+    route ECO: net13020 routed again, since call 1 found no access point on predict.up_left\[1\]\[4\]$_DFFE_PP_/SE
+    route ECO: 53 of 163 clock nets above the leaves rewired by the router: ...
+    route ECO: 0 router markers left
+
+The final report and the slew ECO then ran (0 drivers swapped).
+``check-trunk`` on that database failed on one wire, the 0.716 um M2 wire
+of ``clknet_0_clock_tap_11`` that the trunk route left in this build and
+that 2e4c110 mends (trial ``trunk-split5``)::
+
+    low  clknet_0_clock_tap_11 (clk_core): wire on M2, 0.716 um, from (192.196, 36.909) to (192.912, 36.909)
+    TRUNK CHECK: FAIL, wires or vias below M6-M7 beyond pin access: 1, on the 163 clock nets above the leaves (157 of clk_core, 6 of clk_ring)
+
+No other own check and no sign-off ran on this build.
+
 What the run shows
 ------------------
 
