@@ -82,7 +82,7 @@ reason = "the ring's synchronized reset, which the core takes through two flops 
 
 [[crossing]]
 scheme = "qualified"
-from = ["settings_cdc.settings_commit", "settings_cdc.settings_window", "settings_cdc.settings_mode", "settings_cdc.report_bundle_commit", "settings_cdc.report_bundle_window", "settings_cdc.report_bundle_mode", "event_cdc.snapshot"]
+from = ["settings_cdc.settings_commit", "settings_cdc.settings_window", "settings_cdc.settings_mode", "settings_cdc.report_bundle_commit", "settings_cdc.report_bundle_window", "settings_cdc.report_bundle_mode", "settings_cdc.report_bundle_fresh", "event_cdc.snapshot"]
 reason = "bundles held steady from before their request rises until it is acknowledged, and captured on the synchronized request's rising edge"
 
 [power]
