@@ -490,3 +490,18 @@ slack here is an estimate.
      - 0 router markers in the ECO's router
      - 
      - 
+   * - ``signoff-l12`` (run A of release 1.3, second tree)
+     - e96f809
+     - sign-off: ``SIGNOFF FAIL`` on ``crossings`` (the fresh mark not
+       listed, mended at d7ceb70) and ``rebuilt`` (expected in run A);
+       views committed at ce5e955; every own check passed but
+       ``check-outline`` (51.60%); power 52.271 mW (*est.*), clock group
+       8.227 mW, clock slew 36.8 ps at SS on every clock pin
+       (``runs/signoff-l12.rst``)
+     - +94.1
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,597
+     - 11,949 (cells)

@@ -380,3 +380,107 @@ for about 711 buffers, 7 uW a buffer), three larger buffers add about
 one of the split buffers' placement, now mended (4c9fe0c, 5057b26,
 4ed2d8e, 2e4c110), and one of the route ECO's router call, still open.
 The targets stand as in the table above for ``signoff-l10``.
+
+Run A: ``signoff-l12``, the second tree judged
+----------------------------------------------
+
+Run A of release 1.3 on the RTL of e1d23a5, ``signoff-l12`` (commit e96f809,
+one ``make signoff SIGNOFF_FLAGS=--record`` from an emptied build folder;
+``runs/signoff-l12.rst``), built the second tree to GDS. The figures are
+sign-off's, ``make clock-insertion`` and ``flow/power_survey.py`` on its
+build. The RTL differs from ``signoff-l10``'s, so the register, logic and
+repair figures moved too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-l9`` (release 1.2)
+     - ``signoff-l10`` (first tree)
+     - ``signoff-l12`` (second tree)
+   * - Power, sign-off total (*est.*)
+     - 57.105 mW
+     - 52.278 mW
+     - 52.271 mW
+   * - of which memories (*est.*, Liberty and per-macro figure)
+     - 28.292 mW
+     - 28.292 mW
+     - 28.291 mW
+   * - of which clock (sign-off group)
+     - 13.080 mW
+     - 8.256 mW
+     - 8.227 mW
+   * - tree-builder leaf buffers
+     - 624, 10.414 mW
+     - 625, 6.175 mW
+     - 616, 6.137 mW
+   * - tree-builder upper levels
+     - 87, 1.748 mW
+     - 87, 1.117 mW
+     - 89, 1.149 mW
+   * - Repair buffers, all four classes
+     - 13,757
+     - 13,569
+     - 13,238
+   * - Setup WNS, SS, ``func``
+     - +89.2 ps
+     - +77.7 ps
+     - +94.1 ps
+   * - Hold WNS, SS / FF, both modes
+     - +31.3 / +9.7 ps
+     - +31.8 / +10.5 ps
+     - +29.8 / +10.8 ps
+   * - Clock slew at the sinks, SS / FF
+     - 26.7 / 23.6 ps
+     - 26.0 / 19.9 ps
+     - 29.7 / 22.7 ps
+   * - Clock slew anywhere in the tree, SS
+     - 35.3 ps
+     - 42.3 ps, over the 40 ps limit on one net
+     - 36.8 ps
+   * - ``clk_core`` late insertion at SS, mean / max; skew
+     - 331.1 / 341.5 ps; 21.1 ps
+     - 318.9 / 331.4 ps; 26.0 ps
+     - 319.5 / 343.9 ps; 37.3 ps
+
+The three ``BUFx24`` drivers hold every clock net under the limit, and the
+clock group is 0.03 mW below the first tree's. The reckoning of 0.02 mW
+more for the three larger cells is lost among the changes of the new
+netlist (nine leaf buffers fewer), so it cannot be told apart here. The
+skew at SS widened by 11 ps and was not traced. Hold keeps its margin.
+
+Targets of release 1.3 on run A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run A (``signoff-l12``)
+     - Met
+   * - Power at most 53.0 mW (*est.*)
+     - 52.271 mW
+     - yes
+   * - Clock power at most 9.5 mW
+     - 8.227 mW
+     - yes
+   * - Fewer repair buffers, each class explained
+     - 13,238 against 13,757 (``runs/signoff-l12.rst``). The tree explains
+       the hold class at the tree, and the new netlist the slew classes;
+       neither was traced net by net
+     - fewer: yes
+   * - Setup WNS at SS at least +25 ps
+     - +94.1 ps
+     - yes
+   * - Hold WNS at least +8 ps at SS and FF, both modes
+     - +29.8 and +10.8 ps
+     - yes
+   * - Clock slew at SS at most 40 ps on every clock net
+     - 36.8 ps
+     - yes
+   * - Every other limit and own check
+     - sign-off failed ``crossings`` on the new fresh mark, which was not
+       listed (mended in ``signoff/ric.toml``, d7ceb70), and ``rebuilt``
+       (expected in run A); ``check-outline`` failed at 51.60% of the core
+       against 52% within 0.3 points, since the outline is frozen and the
+       RTL repairs moved the area
+     - no
