@@ -6,16 +6,15 @@ Integration
 path and ``clk_ring`` at 100 MHz for the control ring, two asynchronous
 resets, eight scan chains and one supply pair fed at its M9 straps. Its
 signal pins are on the south and west edges. The committed views, the
-clock insertion table and the power table come from run ``signoff-l10``,
-one ``make signoff`` from an emptied build folder at commit 6fe76da, with
-the clock tree below the taps on ``BUFx12f`` buffers (``runs/signoff-l10.rst``).
-That is run A of release 1.3, which is **not signed off**: one clock net
-of that layout, the root net of the second lane's loop tree, reaches
-42.3 ps at SS, over the 40 ps clock limit, and no run B has rebuilt it.
-Release 1.2, signed off, is ``signoff-l9``'s layout at commit bf52d40,
-whose views are in the history there; other figures here are from its
-run A, ``signoff-l8`` (``runs/signoff-l8.rst``), where a table or line
-names it.
+clock insertion table and the power table come from run ``signoff-l12``,
+one ``make signoff`` from an emptied build folder at commit e96f809, on the
+RTL of e1d23a5 with the clock tree below the taps on ``BUFx12f`` buffers
+and ``BUFx24`` drivers where a net stayed slow (``runs/signoff-l12.rst``).
+That is run A of release 1.3; its state is in the README (Release 1.3).
+Release 1.2 is ``signoff-l9``'s layout at commit bf52d40, whose views are
+in the history there, and it carries the CFG_PENDING fault that e1d23a5
+mends. Other figures here are from release 1.2's run A, ``signoff-l8``
+(``runs/signoff-l8.rst``), where a table or line names it.
 Tables from ``signoff-l5`` (commit 75272c1) hold figures that the later
 flow does not change: pins, chains, the supply straps and the budgets'
 reference edge, which the constraints hold. The trunk keep-outs are
@@ -163,7 +162,7 @@ sign-off times the block. Setup is timed with the late arrivals and hold with
 the early ones. Skew is the spread of one clock's arrivals over all its
 sinks.
 
-.. list-table:: Insertion delay in ps, ``signoff-l10`` with its own parasitics (``make clock-insertion``)
+.. list-table:: Insertion delay in ps, ``signoff-l12`` with its own parasitics (``make clock-insertion``)
    :header-rows: 1
 
    * - Clock
@@ -175,63 +174,63 @@ sinks.
    * - ``clk_core``
      - SS
      - late
-     - 305.4 / 318.9 / 331.4
-     - 322.6 / 325.6 / 330.2
-     - 26.0
+     - 306.6 / 319.5 / 343.9
+     - 325.3 / 328.6 / 334.2
+     - 37.3
    * - ``clk_core``
      - SS
      - early
-     - 250.0 / 260.6 / 270.1
-     - 265.3 / 267.8 / 271.6
-     - 21.6
+     - 251.2 / 261.3 / 281.2
+     - 267.4 / 270.1 / 274.0
+     - 30.0
    * - ``clk_core``
      - FF
      - late
-     - 196.9 / 205.5 / 213.4
-     - 206.4 / 209.2 / 213.0
-     - 16.5
+     - 197.1 / 205.7 / 225.2
+     - 208.2 / 210.9 / 213.9
+     - 28.1
    * - ``clk_core``
      - FF
      - early
-     - 170.8 / 178.0 / 184.2
-     - 179.5 / 182.0 / 185.2
-     - 14.4
+     - 171.1 / 178.2 / 194.9
+     - 180.9 / 183.4 / 185.7
+     - 23.8
    * - ``clk_ring``
      - SS
      - late
-     - 120.7 / 124.0 / 128.3
+     - 127.3 / 131.1 / 135.3
      - 
-     - 7.6
+     - 8.0
    * - ``clk_ring``
      - SS
      - early
-     - 96.7 / 99.0 / 102.1
+     - 102.0 / 104.8 / 108.0
      - 
-     - 5.4
+     - 6.0
    * - ``clk_ring``
      - FF
      - late
-     - 73.3 / 76.5 / 79.5
+     - 77.6 / 80.9 / 84.4
      - 
-     - 6.1
+     - 6.8
    * - ``clk_ring``
      - FF
      - early
-     - 63.0 / 65.4 / 67.7
+     - 66.5 / 69.3 / 72.1
      - 
-     - 4.8
+     - 5.6
 
 Skew is over registers and memories together. Against release 1.2
-(``signoff-l8``) the late insertion of ``clk_core`` at SS is 12.2 ps
-shorter on average (331.1 ps then) and its skew 4.9 ps wider (21.1 ps);
-``clk_ring``'s is 16.8 ps shorter (140.8 ps).
+(``signoff-l8``) the late insertion of ``clk_core`` at SS is 11.6 ps
+shorter on average (331.1 ps then) and its skew 16.2 ps wider (21.1 ps);
+``clk_ring``'s is 9.7 ps shorter (140.8 ps).
 
-``clk_core`` reaches 10,632 registers and the seven memories, and
-``clk_ring`` 364 registers. The memories' figures depend on their typical
-pin loads. The registers on port paths lie within 8.2 ps of the mean arrival
-on ``clk_core`` and 3.8 ps on ``clk_ring`` at SS, and the worst clock slew
-at a register is 23.7 ps at TT (sign-off's ``clocks`` check in
-``signoff-l8``); the register and port figures are ``signoff-l8``'s. The lane loop's clock
+``clk_core`` reaches 10,639 registers and the seven memories, and
+``clk_ring`` 365 registers. The memories' figures depend on their typical
+pin loads. The registers on port paths lie within 9.7 ps of the mean arrival
+on ``clk_core`` and 3.1 ps on ``clk_ring`` at SS, and the worst clock slew
+at a register is 24.8 ps at TT (sign-off's ``clocks`` check in
+``signoff-l12``). The lane loop's clock
 gate is the only gated clock.
 
 Resets
@@ -336,25 +335,25 @@ M9 straps.
 In ``flow/pdn.tcl`` the M9 straps have a 21.6 um pitch and a 6.0 um offset
 from the core edge, which lies 1.944 um inside the die's west edge.
 
-.. list-table:: Sign-off run ``signoff-l10``, sustained workload at TT
+.. list-table:: Sign-off run ``signoff-l12``, sustained workload at TT
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power
-     - 52.3 mW (*est.*), 930.5 nJ over 17.8 us; release 1.2
+     - 52.3 mW (*est.*), 930.3 nJ over 17.8 us; release 1.2
        (``signoff-l8``): 57.1 mW
    * - of which memories
      - 28.3 mW (*est.*, from the typical views and the specification's
        per-macro figures)
    * - of which clock
-     - 8.3 mW; release 1.2: 13.1 mW
+     - 8.2 mW; release 1.2: 13.1 mW
    * - of which leakage
      - 1.1 mW
    * - Static IR drop, ``VDD``
-     - 1.88% (*est.*)
+     - 1.89% (*est.*)
    * - Static IR drop, ``VSS``
-     - 1.85% (*est.*)
+     - 1.86% (*est.*)
 
 The drop is computed with ideal supplies at the M9 straps. In the chip the
 drop of the chip's own grid down to those straps adds to the block's, so the
@@ -415,26 +414,30 @@ What was not checked
   clock slews were measured with ``checks/clock_transition.tcl`` instead:
   in ``signoff-l8`` 26.7 ps at SS and 23.6 ps at FF at the registers (and
   23.7 ps at TT in sign-off's ``clocks`` check), within the limit; in
-  ``signoff-l10`` 26.0 ps at SS and 19.9 ps at FF at the registers, but
-  42.3 ps at SS on the root net of the second lane's loop tree, over it.
-* The sign-off ``rtl`` check passes, but 20 of its 34,060 compare points
-  rest on 64 random runs of 20,000 cycles rather than on a proof. Our
+  ``signoff-l12`` 29.7 ps at SS and 22.7 ps at FF at the registers and
+  36.8 ps at SS and 33.1 ps at FF at every pin of every clock net, within
+  it.
+* The sign-off ``rtl`` check passes, but 16 of its 34,084 compare points
+  (``signoff-l12``) rest on random runs of 20,000 cycles rather than on a
+  proof. Our
   lockstep simulation from reset also passes on the final netlist.
 * Releases up to 1.2, and the layout of ``signoff-l10``, clear
   CFG_PENDING on a late report of an older settings bundle whose 8-bit
   number equals COMMITS[7:0], as after a ring reset or 256 COMMITs while a
   block waits for a symbol bank. The RTL is mended at e1d23a5 (the
   Settings paragraph of the interface specification states the rule), and
-  no layout with the mend is signed off yet. Their netlists code the right
-  packets: the rotation index that four-state simulators read as unknown
-  (also mended at e1d23a5) maps to the intended bit at two lanes.
-* The committed views are run A's of release 1.3 (``signoff-l10``),
-  which is not signed off. Release 1.2 is signed off from one clean run,
-  ``signoff-l9``, whose views are in the history at bf52d40. The whole
-  flow has repeated on one machine only; on the present machine
-  ``signoff-l10`` gave release 1.2's synthesis and placement digests, and
-  no other stage has a second run to compare with. No other thread count
-  was tried. Release 1.1
+  release 1.3's layout (``signoff-l12``) carries the mend. Their netlists
+  code the right packets: the rotation index that four-state simulators
+  read as unknown (also mended at e1d23a5) maps to the intended bit at two
+  lanes.
+* The committed views are run A's of release 1.3 (``signoff-l12``), which
+  run B (``signoff-l13``) rebuilt byte for byte. Sign-off passes on that
+  layout, but our own outline check fails on it: the synthesized netlist
+  fills 51.60% of the core, against 52% within 0.3 points, since the
+  outline stayed frozen when the RTL changed (README, Open items). The die
+  and pins are release 1.2's. Release 1.2 is signed off from one clean
+  run, ``signoff-l9``, whose views are in the history at bf52d40. No
+  thread count other than the pinned ones was tried. Release 1.1
   (``signoff-l7``) was built by the flow before it repeated; its views
   are in the history at 00b76e4.
   Release 1.0 (``signoff-l5``) ended ``SIGNOFF OPEN`` on the trunk fault,

@@ -505,3 +505,16 @@ slack here is an estimate.
      - 0 router markers; sign-off routing and drc clean
      - 86,597
      - 11,949 (cells)
+   * - ``signoff-l13`` (run B of release 1.3)
+     - aaa7dee for the layout, 4537514 for the sign-off
+     - sign-off: ``SIGNOFF PASS ric: 31 passed``, ``rebuilt`` 4 of 4;
+       every stage digest, the GDS digest and the views equal run A's;
+       every own check passed but ``check-outline`` (51.60%)
+       (``runs/signoff-l13.rst``)
+     - +94.1
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router markers; sign-off routing and drc clean
+     - 86,597
+     - 11,949 (cells)

@@ -371,15 +371,15 @@ second round none::
     clkbuf_2_0_0_lanes\[1\].rans_lane.loop_clk at 36.1 ps of slew: now BUFx24_ASAP7_75t_SL
     clkbuf_0_clock_tap_10 at 37.1 ps of slew: now BUFx24_ASAP7_75t_SL
 
-This is the second attempt at the clock limit on the sized tree. It is not
-judged yet: run ``signoff-l11`` stopped in the route ECO, before
-extraction (``runs/signoff-l11.rst``), so there are no extracted slews,
-power or margins for it. At the rate of the first tree's change (4.8 mW
-for about 711 buffers, 7 uW a buffer), three larger buffers add about
-0.02 mW to the clock group, a reckoning and not a measurement. On the way the run showed two faults of the trunk route and
-one of the split buffers' placement, now mended (4c9fe0c, 5057b26,
-4ed2d8e, 2e4c110), and one of the route ECO's router call, still open.
-The targets stand as in the table above for ``signoff-l10``.
+This is the second attempt at the clock limit on the sized tree.
+``signoff-l11`` could not judge it, since it stopped in the route ECO before
+extraction (``runs/signoff-l11.rst``); ``signoff-l12`` did (below). At the
+rate of the first tree's change (4.8 mW for about 711 buffers, 7 uW a
+buffer), three larger buffers add about 0.02 mW to the clock group, a
+reckoning and not a measurement. On the way ``signoff-l11`` showed two
+faults of the trunk route and one of the split buffers' placement (mended
+at 4c9fe0c, 5057b26, 4ed2d8e and 2e4c110), and one of the route ECO's
+router call (mended at aaa7dee).
 
 Run A: ``signoff-l12``, the second tree judged
 ----------------------------------------------
@@ -484,3 +484,9 @@ Targets of release 1.3 on run A:
        against 52% within 0.3 points, since the outline is frozen and the
        RTL repairs moved the area
      - no
+
+Run B, ``signoff-l13`` (``runs/signoff-l13.rst``), rebuilt this layout with
+the same digests from an emptied build folder, and sign-off passed on it
+with run A's figures, ``crossings`` among its 31 passed checks. The targets
+stand as in the table above, on run B too: all met but the last row, where
+``check-outline`` alone still fails.
